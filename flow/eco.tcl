@@ -72,7 +72,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
   }
   global_route -end_incremental -congestion_report_file build/pinyon_sched/eco/congestion.rpt
-  detailed_route -output_drc build/pinyon_sched/eco/drc.rpt -drc_report_iter_step 5 -verbose 1
+  # capped as in the detailed-route stage: the passes also take up the faults that the route left, which in run 09
+  # sat in one spot that each pass worked on for about ten minutes
+  detailed_route -output_drc build/pinyon_sched/eco/drc.rpt -drc_report_iter_step 4 -droute_end_iter 6 -verbose 1
   check_antennas
 
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
