@@ -57,8 +57,9 @@ detailed_route -output_drc $report -drc_report_iter_step 4 -droute_end_iter 16 -
 puts "violations after detailed route: [violations $report]"
 check_antennas
 
-# Fill cells only: decaps placed around finished wires can break spacing to them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill cells only: decaps placed around finished wires can break spacing to them. Each threshold voltage has its
+# own implant, and the placer fills each gap with the fill cell of its neighbours (DPL-0050 with LVT alone).
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 report_design_area

@@ -77,7 +77,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   detailed_route -output_drc build/pinyon_sched/eco/drc.rpt -drc_report_iter_step 4 -droute_end_iter 6 -verbose 1
   check_antennas
 
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
 } else {
   puts "nothing to repair"
