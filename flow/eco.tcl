@@ -34,12 +34,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# A routed database that meets both checks at both corners passes through unchanged.
+# A routed database that meets both checks at both corners passes through unchanged. The repair below is off
+# unless ECO_REPAIR is set: in run 09 its sizing took setup from -71.9 to -4.5 ps and hold repair added 21
+# buffers, but the detailed route of the 539 touched nets counted 2.6 million violations in its first pass,
+# reached 39 GB and stopped with signal 11, since the incremental global router after read_db holds no routes
+# for the nets that it did not reroute. Until that is solved, the routed database passes through with its
+# misses, which the sign-off lists.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "routed: setup %.2f ps, hold %.2f ps" $setup_slack $hold_slack]
 set block [ord::get_db_block]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {[info exists ::env(ECO_REPAIR)] && ($setup_slack < 0 || $hold_slack < 0)} {
   # what the repair may touch, to find the nets to route again
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -48,7 +53,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -skip_vt_swap -verbose
+  # Sizing and pin swaps only: on the routed database the incremental global router holds no routes for the
+  # nets it has not rerouted, and buffering stopped with RSZ-0074 (no tree from global routes) in run 09.
+  # The last-gasp phase swaps threshold voltages whatever the sequence, and crashed there as in the route
+  # stage (signal 11 in VTSwapSpeedMove::isSwappable), so it is left out with the VT swaps.
+  repair_timing -setup -setup_margin 5 -sequence "sizeup,swap" -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp \
+    -verbose
   repair_timing -hold -hold_margin 5 -verbose
   detailed_placement
 
