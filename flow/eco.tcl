@@ -23,6 +23,29 @@ set_opt_config -disable_buffer_pruning true
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# extract_parasitics drops the router's patch wires from the database in memory (run 09: 15,636 M2 minimum-area
+# faults in the sign-off's routing check on a database written after it), so every write comes before it
+proc write_outputs {} {
+  file mkdir build/pinyon_sched/eco
+  check_placement
+  report_design_area
+
+  write_db build/pinyon_sched/eco/eco.odb
+  write_def build/pinyon_sched/eco/eco.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical build/pinyon_sched/eco/eco.v
+}
+if {![info exists ::env(ECO_REPAIR)]} {
+  write_outputs
+}
+
 # parasitics of the routed wires, the one set that ASAP7 has, at both corners
 file mkdir build/pinyon_sched/eco
 define_process_corner -ext_model_index 0 X
@@ -90,22 +113,11 @@ if {[info exists ::env(ECO_REPAIR)] && ($setup_slack < 0 || $hold_slack < 0)} {
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
 } else {
-  puts "nothing to repair"
+  puts "routed database passed through"
 }
-check_placement
-report_design_area
-
-write_db build/pinyon_sched/eco/eco.odb
-write_def build/pinyon_sched/eco/eco.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
+if {[info exists ::env(ECO_REPAIR)]} {
+  write_outputs
 }
-write_verilog -remove_cells $physical build/pinyon_sched/eco/eco.v
 
 # timing on the patched wires
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

@@ -88,8 +88,11 @@ $(flow_build)/routed.png: $(flow_build)/eco/eco.odb flow/image.tcl
 	IMAGE_STAGE=routed QT_QPA_PLATFORM=offscreen $(openroad) -log $(flow_logs)/image_routed.log flow/image.tcl > /dev/null
 
 # own checks on the routed design
+# each check runs even when an earlier one fails, and the target fails if any did
 backend-checks: $(flow_build)/eco/eco.odb $(flow_build)/scan/chains.txt
-	CHECK_DB=$(flow_build)/eco/eco.odb CHECK_MODE=full_rate $(openroad) scripts/check_clock.tcl
-	CHECK_DB=$(flow_build)/eco/eco.odb CHECK_MODE=low_rate $(openroad) scripts/check_clock.tcl
-	python3 scripts/check_vt.py $(flow_build)/eco/eco.v
-	tests/scan_shift/run.sh $(flow_build)/eco/eco.v $(flow_build)/scan/chains.txt
+	status=0; \
+	CHECK_DB=$(flow_build)/eco/eco.odb CHECK_MODE=full_rate $(openroad) scripts/check_clock.tcl || status=1; \
+	CHECK_DB=$(flow_build)/eco/eco.odb CHECK_MODE=low_rate $(openroad) scripts/check_clock.tcl || status=1; \
+	python3 scripts/check_vt.py $(flow_build)/eco/eco.v || status=1; \
+	tests/scan_shift/run.sh $(flow_build)/eco/eco.v $(flow_build)/scan/chains.txt || status=1; \
+	exit $$status
