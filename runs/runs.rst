@@ -101,3 +101,13 @@ reached, and overflow is the global router's.
      - 43,797 router violations after the first pass, 28,161 at 70% of the second
      - 61,996 synthesized
      - 22,444
+   * - 09 depth 32
+     - b0496aa RTL, run 08's global route, da216ec and 5869366 route, ECO and checks
+     - GDS and whole sign-off (the ECO repair could not run)
+     - -71.9 at SS on extracted wires (sign-off), +6.94 on global-route estimates
+     - -3.09
+     - -8.5 at FF (full_rate and low_rate); -106 at SS in scan_shift
+     - 0 (global route)
+     - router 0 after its twelfth pass; sign-off routing and DRC faults, see the record
+     - 61,996 synthesized, 184 scan_en buffers added
+     - 22,444

@@ -10,13 +10,15 @@ glitch-free clock switch moves the block between full rate (ck_hi,
 937.5 MHz) and low rate (ck_lo, 468.75 MHz) while both channels are in
 self-refresh.
 
-![placed layout](runs/place.png)
+![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (below). The frozen RTL
-is placed, has its clock tree and is globally routed with setup and hold met
-on estimated parasitics. Its detailed route did not converge (run 08), so
-there is no GDS and the whole sign-off has not run on a routed design (see
-the table and Open items).
+The design is **not signed off**. The frozen RTL is routed to GDS (run 09)
+and the whole sign-off has run on it in full_rate, low_rate and scan_shift
+at SS and FF (TT for power): it ends SIGNOFF OPEN, every miss on the pending
+list. Setup misses 937.5 MHz by 71.9 ps at SS on extracted wires, hold
+misses at FF and in scan_shift, and the routing, DRC, LVS, power, IR,
+parasitics, clock-slew and electrical checks have open items (see the table
+and Open items).
 
 ## Status
 
@@ -24,10 +26,12 @@ Closed: the trial netlist (the specification, review table, reference and
 Murphi models, full RTL, self-checking bench, mode constraints and the flow
 through placement).
 
-Open: the first full pass. Scan (16 chains), the clock tree, global route,
-the crossing and structure configuration, coverage in CI and RTL freeze
-have landed; detailed routing, the GDS, the hand-off views and the whole
-sign-off in every mode and corner are open.
+Open: the first full pass. Scan (16 chains), the clock tree, routing to GDS,
+the hand-off views, the whole sign-off in every mode and corner, the
+project's own checks on the final netlist, coverage in CI and RTL freeze
+have landed; the misses that they show are open. Figures come from run 09
+(runs/09_route_scan_en.rst) at commit 5869366 unless the table says
+otherwise.
 
 ## RTL freeze
 
@@ -44,24 +48,25 @@ rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate WNS +6.72 ps placed, +7.13 ps after the tree, +6.94 ps after global route, estimated parasitics at SS and FF | run 08, b0496aa RTL, 3b42b86 flow |
-| low rate | 468.75 MHz | placed WNS +411 ps | run 08 |
-| hold | 8 ps uncertainty, at SS and FF | +10.0 ps after the tree, +6.34 ps after global route, repaired at both corners | run 08 |
-| placed cells | about 50,000 | 61,996 synthesized at WINDOW_DEPTH 32, the smallest allowed, plus taps, 1,394 port buffers, tree and 1,044 hold buffers | run 08 |
-| SLVT share | at most 25% of cells | 10.3% placed (run 05); not measured on the routed netlist | run 05, b69f3be |
+| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup -71.9 ps at SS on extracted wires (122 endpoints); +6.94 ps had been estimated at global route | run 09 sign-off, 5869366 |
+| low rate | 468.75 MHz | setup met at SS and FF | run 09 sign-off |
+| hold | 8 ps uncertainty, at SS and FF | -8.5 ps at FF in full_rate and low_rate (5 endpoints, on a net without parasitics); scan_shift -106 ps at SS (155 endpoints) | run 09 sign-off |
+| routing, DRC, LVS | no fault | router 0 after 12 passes; sign-off routing, DRC (47 of 234 windows) and LVS pass all items | run 09 sign-off, 5869366 |
+| placed cells | about 50,000 | 61,996 synthesized at WINDOW_DEPTH 32, 66,475 placed with taps, tree, hold and scan_en buffers | run 08, run 09 |
+| SLVT share | at most 25% of cells | 11.1% of 66,475 | run 09, check_vt.py |
 | starting utilization | 53% | 52.9% | run 08 |
 | outline | 1.4 to 1, height to width | die 128.682 x 179.550 um, core 126.522 x 177.390 um | run 08 |
-| ck_core skew | at most 80 ps | 79.9 ps at SS in full_rate, placement estimates, SRAM clock pins included | run 08, check_clock.tcl |
-| ck_core insertion | at most 350 ps | 452.7 ps at SS from the ck_hi pin, placement estimates (miss) | run 08, check_clock.tcl |
-| static IR drop | at most 3% per rail | not measured (no routed database) | |
-| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | bench workload, b69f3be |
-| row-hit read latency | at most 6 cycles | 5 | bench latency, b69f3be |
-| rate switch | no ck_core pulse under 533 ps, nothing lost or reordered | shortest pulse 0.533 ns high and low, 1,000 of 1,000 requests in order on each channel, on the RTL and on the netlist after the clock tree (cell functions from the TT Liberty, no delays) | rate-switch simulation, 3e50d36 |
-| scan shift | every chain shifts | 16 chains of 658 to 728 registers, 200 bits each, no error, on the netlist after the clock tree (TT Liberty functions, no delays) | tests/scan_shift, 3e50d36 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff --only mutants, 1311fd9 |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.9% of branches | signoff --only coverage, 1311fd9 |
-| crossings, structure | listed schemes, no unlisted structure | pass on the netlist after the clock tree | signoff --only structure,crossings, 73a91b2 |
-| sign-off | SIGNOFF PASS in three modes at SS and FF | not yet run on a routed database; the last whole run ended SIGNOFF OPEN | whole run, 099ae3f |
+| ck_core skew | at most 80 ps | 58.8 ps at SS in full_rate and low_rate, extracted | run 09, check_clock.tcl |
+| ck_core insertion | at most 350 ps | 380.3 ps (full_rate) and 377.8 ps (low_rate) at SS, extracted (miss) | run 09, check_clock.tcl |
+| static IR drop | at most 3% per rail | not measured: the power run stops on the port buffers' bracket names | run 09 sign-off |
+| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 09 sign-off (bench) |
+| row-hit read latency | at most 6 cycles | 5 | run 09 sign-off (bench) |
+| rate switch | no ck_core pulse under 533 ps, nothing lost or reordered | shortest pulse 0.533 ns, 1,000 of 1,000 requests in order on each channel, on the RTL and on the final netlist (Liberty functions, no delays) | run 09, tests/run_rate_switch.py |
+| scan shift | every chain shifts | 16 chains, 200 bits each, no error, on the final netlist (Liberty functions, no delays) | run 09, tests/scan_shift |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | run 09 sign-off |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.9% of branches | run 09 sign-off |
+| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 09 sign-off |
+| sign-off | SIGNOFF PASS in three modes at SS and FF | SIGNOFF FAIL: routing, drc and lvs only on pending rows left from before the route (removed); open: power, ir, parasitics, slack, clocks, electrical; runs/signoff.csv from that run | run 09, 5869366 |
 
 ## Documents
 
@@ -111,8 +116,11 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| detailed route, GDS, hand-off views, whole sign-off | run 08 reached global route with no overflow and setup and hold met on estimated parasitics. Its detailed route left 43,797 violations after the first pass, mostly M2 end-of-line and shorts, and was stopped in the second pass at 28,161; the global-route layer adjustments must rise on M2 and M3. The scripts (flow/detail_route.tcl, flow/eco.tcl, flow/gds.py, flow/views.tcl) have not yet produced a routed result on this design |
-| ck_core insertion | 452.7 ps from the ck_hi pin at SS against 350 ps (placement estimates). The switch, the test mux and a port buffer take about 130 ps before the root, and the tree about seven buffer levels plus a clock gate (run 07) |
+| setup and hold | full_rate -71.9 ps at SS; hold at FF and in scan_shift (see table). The ECO repair does not run on the routed database (RSZ-0074, a crash in its VT swap, 2.6 million router faults on the patch; runs/09_route_scan_en.rst), so it is off behind ECO_REPAIR |
+| power, IR, parasitics | the port buffers are named scan_in[N]_buffer; with the brackets, 32 nets lose their parasitics and the power run stops |
+| test_mode | held by case analysis in every mode, so no repair buffered it: the clock gates' SE pins see up to 1.59 ns of slew (electrical) |
+| clock-pin slew | 62.1 ps at TT on 2 of 10,632 pins against 60 |
+| ck_core insertion | 380.3 ps from the ck_hi pin at SS against 350 ps on extracted wires (run 09). The switch, the test mux and a port buffer take about 130 ps before the root, and the tree about seven buffer levels plus a clock gate (run 07) |
 | cell count | 61,996 synthesized cells at the smallest WINDOW_DEPTH, about a quarter above the planned 50,000 before taps and buffers |
 | tool: OpenROAD setup repair | the VT swap move crashes repair_timing after the tree (signal 11 in RepairSetup::setupMoveSequence), so the route and ECO stages repair without it |
 | core reset alone at low rate or inside a rate sequence (DR-17) | not fixed: the rate and self-refresh state are cleared with the ck_core domain |
@@ -121,4 +129,4 @@ own targets that are missed or not yet measured on the routed design.
 | bench cases | some timing sets of the random and fast cases have tWR not above WL, which the specification requires of software |
 | surviving mutant 90 | the saturation of the direction wait counter: other_wait plus hold_count never exceeds 255 and a wait of 255 always forces the direction change, so no input reaches it (proved by k-induction on a copy of the selector, outside the repository) |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
-| CI time | the trial from a clean clone took 29 minutes against an aim of 20 |
+| CI time | the last landing's CI took 1,165 s, within 20 minutes |
