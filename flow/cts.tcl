@@ -17,6 +17,8 @@ foreach {corner process} {ss SS ff FF} {
 
 read_sdc constraints/full_rate.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/libraries.tcl
+pad_dense_cells
 
 # The platform's clock wire estimate is M2-like (51 ohm/um). The tree is routed on M4 and up, and
 # M5 gives a closer figure, so the tree builder sizes for it.
@@ -80,6 +82,8 @@ foreach inst [$block getInsts] {
 # Dummy loads are left out, since the builder finds no layout master for its dummy cell with both corners
 # loaded (CTS-0118). The clock gates form the builder's macro tree, whose default clusters of four over 67 um
 # gave four delay buffers at the root to balance it.
+# Run 09 read 62.1 ps on two clock pins at TT against a limit of 60; the tree is built and repaired for 45 at SS.
+set_max_transition -clock_path 45 [all_clocks]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 16 -macro_clustering_max_diameter 40 -repair_clock_nets -dont_use_dummy_load
@@ -224,6 +228,18 @@ foreach {inst pin net_name} [concat {*}$sram_clocks] {
   set name [plain [$inst getName]]/$pin
   puts [format "%s at %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
 }
+
+# test_mode and scan_en: every mode holds them by case analysis, so no repair sees their loads. In run 09
+# test_mode reached 239 clock-gate SE pins from its port buffer at up to 1.59 ns. Lifted here, Liberty's slew
+# and capacitance limits give both a buffer tree; no functional or shift path passes through them.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -verbose
+global_connect
+detailed_placement
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # port budgets from the mean arrival
 set ::clock_tree_built 1

@@ -20,6 +20,7 @@ repair_design -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+pad_dense_cells
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file build/pinyon_sched/route/congestion_final.rpt

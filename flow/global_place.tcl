@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.9, $cell_area / $free_area + 0.10)}]
 puts [format "placement density %.3f" $density]
 
+pad_dense_cells
 global_placement -timing_driven -routability_driven -density $density
 
 # supplies of the cells added here

@@ -15,6 +15,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+pad_dense_cells
 detailed_placement
 check_placement -verbose
 

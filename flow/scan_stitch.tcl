@@ -92,6 +92,12 @@ proc pin_centre {bterm} {
 }
 
 # Net behind an input port's buffer. A port without one gets a buffer, since every switching port needs its own.
+# Names of new objects carry the port's bit as _N, not [N]: extraction escapes a bracket inside a name, and
+# sign-off then found no parasitics for 32 such nets in run 09 and its power run stopped.
+proc object_name {port suffix} {
+  return [string map {[ _ ] {}} $port]_$suffix
+}
+
 proc port_input_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -101,16 +107,16 @@ proc port_input_net {name} {
     set buffer [[lindex $sinks 0] getInst]
     set output [$buffer findITerm Y]
     if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block ${name}_buffered]
+      $output connect [odb::dbNet_create $block [object_name $name buffered]]
     }
     return [$output getNet]
   }
   if {[llength $sinks]} {
     error "$name already drives [llength $sinks] pins"
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] [object_name $name buffer]]
   [$buffer findITerm A] connect $net
-  set buffered [odb::dbNet_create $block ${name}_buffered]
+  set buffered [odb::dbNet_create $block [object_name $name buffered]]
   [$buffer findITerm Y] connect $buffered
   place_near $buffer {*}[pin_centre $bterm]
   return $buffered
@@ -128,10 +134,10 @@ proc port_output_pin {name} {
   set inst [$source getInst]
   if {[is_tie $inst]} {
     $source disconnect
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] [object_name $name buffer]]
     [$buffer findITerm Y] connect $net
     place_near $buffer {*}[pin_centre $bterm]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set tie_net [odb::dbNet_create $block [object_name $name tie]]
     $source connect $tie_net
     [$buffer findITerm A] connect $tie_net
     set inst $buffer
