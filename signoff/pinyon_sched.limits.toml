@@ -102,3 +102,9 @@ min = 64.0                         # 32 bytes per cycle per channel, 60 GB/s at 
 [[goal]]
 figure = "bench_row_hit_cycles"    # FIGURE row_hit_cycles: row-hit read on an idle channel, request pin to column command pin
 max = 6
+
+# outline fixed at RTL freeze: die 128.682 x 179.550 um, 1.4 to 1, from the synthesized area at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23080.0
+max = 23130.0
