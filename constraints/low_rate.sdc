@@ -89,6 +89,8 @@ set grant [get_cells u_clock_switch.grant_lo*]
 set grant_sync [get_cells u_clock_switch.u_grant_sync.first_stage*]
 set grant_echo [get_cells u_clock_switch.u_grant_sync.data_out*]
 set active_sync [get_cells u_clock_switch.u_active_sync.first_stage*]
+set system_reset [get_cells u_clock_switch.system_reset_hi*]
+set system_reset_sync [get_cells u_system_reset_sync.first_stage*]
 # the rate select from ck_core into the ck_hi side of the switch
 set_max_delay 1066.667 -ignore_clock_latency -from $rate_select -to $select_sync
 # the grant from the ck_hi side into the ck_lo side
@@ -101,6 +103,9 @@ set_false_path -hold -from $rate_select -to $select_sync
 set_false_path -hold -from $grant -to $grant_sync
 # nor in the other direction
 set_false_path -hold -from $grant_echo -to $active_sync
+# the system reset from the ck_hi side into ck_core passes a synchronizer and holds for the core reset's length
+set_max_delay 1066.667 -ignore_clock_latency -from $system_reset -to $system_reset_sync
+set_false_path -hold -from $system_reset -to $system_reset_sync
 
 # hclk and ck_core crossings, each bounded by one period of the receiving clock
 set into_core [get_cells {u_config_sync.u_go_request_sync.first_stage* u_config_sync.u_load_ack_sync.first_stage*

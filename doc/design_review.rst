@@ -98,8 +98,8 @@ otherwise. Bench runs are named by their +test argument.
    * - DR-17
      - A core reset alone at low rate sends PREA at full rate to a DRAM that is still set for low rate and not in self-refresh. A core reset during a rate sequence forgets that the DRAM is in self-refresh.
      - high
-     - Not fixed. It needs rate and self-refresh state that a core reset alone does not clear.
-     - listed as open in the README
+     - Fixed. The rate, the clock switch and each channel's self-refresh flag are cleared only by a system reset (hresetn low during a core reset). After a core reset alone the block restarts at the rate in use, finishes a clock change that had passed P, and a channel left in self-refresh issues SRX before its PREA.
+     - bench resets (core reset alone at low rate), bench rate (core reset in each step of a sequence, both directions), reset X-check
    * - DR-18
      - With writes above the high watermark and a read past its wait limit, the direction flips every cycle and the read never meets its turnaround time.
      - high
@@ -115,3 +115,33 @@ otherwise. Bench runs are named by their +test argument.
      - medium
      - The address phase is captured by registers that the internal reset does not hold, and the data phase waits until the reset has ended.
      - bench ahb
+   * - DR-21
+     - A core reset that starts just after an SRX has reached the pins (step 5 towards full rate, or between the SRX and the PREA of a wake) finds the channel out of self-refresh, so its startup PREA leaves as soon as the set is loaded. With the reset values and a 34.2 ns reset the PREA comes 52.2 ns after the SRX, where tXS is 68.3 ns. The DRAM timing rules give PREA no tXS, and the bench checks it only for an SRX after the reset, with tXS of 12 cycles in the steps set. About 49 ns is all that separates an ACT or WR before the reset from the startup PREA (tRAS, tWR), and a REFPB before the reset leaves only a few ns over tRFCpb at the first ACT, so larger programmed values fail the same way.
+     - medium
+     - Fixed in the RTL. After the load, the startup PREA of a channel that is not in self-refresh waits the largest of tXS, tRAS, tWR and tRFCpb of the loaded set (refresh_ctrl), and the DRAM timing rules give PREA from SRX at least tXS. The checker keeping the SRX, ACT, WR and REFPB times across a core reset is open.
+     - bench resets with the reset-value set in place of the steps set (PREA 52.2 and 53.3 ns after SRX, all 8 seeds tried)
+   * - DR-22
+     - The crossing from system_reset_hi (ck_hi) into u_system_reset_sync (ck_core) has its bound and hold exception in the full_rate and low_rate constraints but not in scan_shift, where ck_hi and scan_ck_core are both defined. There it is timed as a synchronous transfer at the closest pair of edges (133 ps for setup), and hold repair pads it against the insertion of the ck_core tree.
+     - medium
+     - Open. scan_shift gets the same set_max_delay and set_false_path -hold pair as the other crossings of the switch.
+     - sign-off timing in scan_shift at SS and FF (not yet run with this change)
+   * - DR-23
+     - hresetn is synchronized separately on the ck_hi and ck_lo sides of the switch. An hresetn that overlaps only the start of a core reset, by less than a clock period, can be taken by the ck_lo side alone. enable_lo is then held low to the end of the core reset while the ck_hi side keeps its grant, so ck_core stops and the ck_core side sees a reset of two to four cycles instead of the specified length.
+     - low
+     - Fixed. u_lo_ahb_reset_sync, u_lo_reset_sync and system_reset_lo are removed and enable_lo follows the synchronized grant alone, so the ck_hi side decides every system reset. The reset crossings list two synchronizers each.
+     - switch bench with hresetn ending 0.5 to 8 ns into a core reset at two ck_hi phases (both sides agree, no ck_core pulse below 533 ps); the split itself needs a run that resolves the two synchronizers differently
+   * - DR-24
+     - The specification does not say that hresetn may overlap a core reset only when the PHY and the DRAM are reset as well. A fabric reset that overlaps a core reset while a channel is in self-refresh is taken as a system reset, clears in_sr, and sends PREA to a DRAM in self-refresh.
+     - low
+     - Fixed in the specification. The Resets section permits an hresetn that overlaps a core reset only where the PHY and the DRAM are reset with it.
+     - none (a rule on the chip's reset sequence)
+   * - DR-25
+     - In scan capture the first stage of u_system_reset_sync loads system_reset_hi, a ck_hi register on no chain, so it captures an unknown in every pattern. The reset synchronizers avoid this with their test bypass.
+     - low
+     - Open. The cell is listed for masking in the test patterns.
+     - scan capture patterns (not yet generated)
+   * - DR-26
+     - The coverage named for DR-17 does not pass. bench resets fails for seeds 1, 3 and 6, because the reset in step 2 towards full rate finds both channels in self-refresh and the reset in step 5 towards full rate finds neither, so the cases with one channel in self-refresh are missed. The rate-switch simulation still expects full rate and PREA first after its core reset and leaves the checker's new inputs (hresetn, rate_lo, pending_low_set) open, with 8 errors. The step cases are in bench resets, not bench rate.
+     - medium
+     - Open. The step 2 and step 5 cases wait until exactly one channel is in self-refresh, the rate-switch bench expects the kept rate and SRX before PREA, and DR-17 names bench resets.
+     - bench resets (seeds 1 to 6), rate-switch simulation on RTL

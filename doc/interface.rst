@@ -301,7 +301,7 @@ at least t. A bank is open from its ACT to the next PRE or PREA, else closed.
    * - PRE b
      - b open; from ACT b at least tRAS; from the last RD or RDS to b at least tRTP; from the last WR to b at least tWR
    * - PREA
-     - the PRE rules for every open bank
+     - the PRE rules for every open bank; from SRX at least tXS
    * - REFPB b
      - b closed; from the last PRE of b or PREA at least tRP; from the last REFPB b at least tRFCpb; from SRX at least tXS
    * - RD, RDS, WR to b
@@ -533,18 +533,70 @@ that they clear, so the clocks must run while a reset is held.
    * - hresetn
      - 8 cycles of hclk (20 ns)
      - hclk
+   * - system reset (hresetn low during a core reset)
+     - core_rst_n low for 16 cycles of ck_lo (34.2 ns) after hresetn falls
+     - ck_hi, ck_lo, hclk
 
-core_rst_n alone returns ck_core to ck_hi, sets phy_rate_lo and slice_rate_lo
-to 0, drives NOP on every bus and discards every queued request and line.
-The neighbor's request and line senders share the same reset, so both streams
-restart together and the first line after the reset belongs to the first
-write after it. reqN_ready and wdN_ready stay 0 during the reset and until
-the full-rate set has been loaded, each channel has issued PREA as its first
-command, and tRP has passed. That needs hclk running and hresetn high, so
-with hclk stopped the ports stay not-ready. A sequence in progress is
-abandoned, and a go still waiting when the reset starts is dropped, so that
-no go runs twice. The AHB side sees busy fall and STATUS show full rate. A
-go written during the reset runs after startup.
+The rate (phy_rate_lo, slice_rate_lo and the source of ck_core) and the
+self-refresh state of each channel are cleared only by a system reset, in
+which hresetn is low at some time during a core reset. Power-up and a reset
+of the whole chip give a system reset, and they reset the PHY and the DRAM as
+well, so the block can then start at full rate with the DRAM out of
+self-refresh. Neither reset alone may clear that state. After hresetn alone
+the traffic continues, and after core_rst_n alone the DRAM is still set for
+the rate in use and may be in self-refresh. An hresetn that falls later in a
+core reset than the table allows is not permitted, because the clock switch
+and the ck_core side could then take it differently. An hresetn that overlaps a core
+reset is permitted only where the PHY and the DRAM are reset with it, since
+the block then leaves self-refresh state without an SRX.
+
+A channel is in self-refresh from the cycle after its SRE is driven on
+phyN_row_cmd up to the cycle in which its SRX is driven. A command that a
+reset removes before it reaches the pins does not count.
+
+core_rst_n alone keeps the rate and the source of ck_core, drives NOP on every
+bus and discards every queued request and line. The neighbor's request and
+line senders share the same reset, so both streams restart together and the
+first line after the reset belongs to the first write after it. After the
+reset the ck_core side loads the set of the rate in use. Then each channel
+that was in self-refresh issues SRX, no earlier than tCKESR after the reset
+ends, and issues PREA tXS after the SRX. Every other channel issues PREA as
+its first command, no earlier than the largest of tXS, tRAS, tWR and tRFCpb
+after the load, since the reset can fall just after an SRX, ACT, WR or REFPB
+has reached the pins. reqN_ready and wdN_ready stay 0 during the reset and until
+tRP has passed after the PREA of each channel. The load needs hclk running and
+hresetn high, so with hclk stopped the ports stay not-ready.
+
+A go still waiting when the reset starts is dropped, so that no go runs twice,
+and the AHB side sees busy fall. A go written during the reset runs after
+startup. A rate sequence that the reset interrupts ends as follows, with the
+steps numbered as under Rate sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_rst_n falls
+     - after the reset
+   * - with no sequence in progress
+     - startup at the rate in use
+   * - in step 1 or 2
+     - the sequence is abandoned, and startup runs at the old rate
+   * - in step 3 or 4, before the select of ck_core changes
+     - the select of ck_core changes 8 cycles after the reset ends, the load
+       starts 22 cycles later, and startup runs at the new rate
+   * - in step 4, less than 22 cycles after the select of ck_core changes
+     - the load waits 22 cycles after the reset ends, then startup runs at
+       the new rate
+   * - in step 5 or 6
+     - startup at the new rate
+
+In steps 3 and 4 both channels are in self-refresh, so both issue SRX before
+PREA.
+
+A system reset returns ck_core to ck_hi, sets phy_rate_lo and slice_rate_lo to
+0, takes both channels out of self-refresh state, and otherwise acts as both
+resets alone. Startup then runs at full rate with PREA as the first command
+of each channel.
 
 hresetn alone returns every AHB register to its reset value and drops a go
 that has not yet reached the ck_core side. It changes neither the ck_core

@@ -3,6 +3,7 @@ module channel #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic system_reset,
   input  logic test_mode,
   input  pinyon_pkg::timing_set_t cfg,
   input  logic cfg_valid,
@@ -238,6 +239,7 @@ module channel #(
     .cfg(cfg),
     .cfg_valid(cfg_valid),
     .sr_req(sr_req),
+    .in_sr(in_sr),
     .fire_prea(fire_prea),
     .fire_sre(fire_sre),
     .fire_srx(fire_srx),
@@ -311,6 +313,7 @@ module channel #(
   cmd_encoder #(.DEPTH(WINDOW_DEPTH)) u_cmd_encoder (
     .clk(clk),
     .rst(rst),
+    .system_reset(system_reset),
     .test_mode(test_mode),
     .write_latency(cfg.wl),
     .row_cmd_q(row_cmd_q),

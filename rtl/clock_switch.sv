@@ -3,15 +3,17 @@ module clock_switch (
   input  logic ck_lo,
   input  logic scan_clk,
   input  logic reset_n,
+  input  logic ahb_reset_n,
   input  logic test_mode,
   input  logic select_lo,
-  output logic ck_core
+  output logic ck_core,
+  output logic system_reset_hi
 );
 
   localparam int QUIET_CYCLES = 8;
 
   logic hi_reset;
-  logic lo_reset;
+  logic hi_ahb_reset;
   logic select_lo_in_hi;
   logic want_lo;
   logic grant_lo;
@@ -25,7 +27,7 @@ module clock_switch (
   logic gated_lo;
   logic switched_clock;
 
-  // resets of the two source domains
+  // core and system resets, taken on the ck_hi side alone
   reset_sync u_hi_reset_sync (
     .clk(ck_hi),
     .reset_n(reset_n),
@@ -33,12 +35,20 @@ module clock_switch (
     .reset(hi_reset)
   );
 
-  reset_sync u_lo_reset_sync (
-    .clk(ck_lo),
-    .reset_n(reset_n),
+  reset_sync u_hi_ahb_reset_sync (
+    .clk(ck_hi),
+    .reset_n(ahb_reset_n),
     .test_mode(test_mode),
-    .reset(lo_reset)
+    .reset(hi_ahb_reset)
   );
+
+  // a core reset alone leaves the switch as it is. the switch returns to ck_hi only on a system
+  // reset, which is hresetn seen low during a core reset, and which lasts until the core reset ends.
+  // the flag sets itself from any start state, so it needs no reset of its own. the ck_lo side only
+  // follows the grant: a reset taken there separately could stop ck_core while ck_hi keeps the grant.
+  always_ff @(posedge ck_hi) begin
+    system_reset_hi <= hi_reset & (system_reset_hi | hi_ahb_reset);
+  end
 
   // ck_hi side decides, ck_lo side follows the grant
   synchronizer #(.WIDTH(1)) u_select_sync (
@@ -59,7 +69,7 @@ module clock_switch (
     .data_out(lo_active_in_hi)
   );
 
-  assign want_lo = select_lo_in_hi & ~hi_reset;
+  assign want_lo = select_lo_in_hi & ~system_reset_hi;
 
   // a grant withdrawn early can still reach the ck_lo side, so ck_hi is enabled only after the grant
   // and its echo have both been low for QUIET_CYCLES cycles. the shift register fills by itself and
@@ -85,7 +95,7 @@ module clock_switch (
 
   DFFLQNx1_ASAP7_75t_R u_enable_lo (
     .CLK(ck_lo),
-    .D(~(grant_lo_in_lo & ~lo_reset)),
+    .D(~grant_lo_in_lo),
     .QN(enable_lo)
   );
 

@@ -3,6 +3,7 @@ module cmd_encoder #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic system_reset,
   input  logic test_mode,
   input  logic [4:0] write_latency,
 
@@ -92,13 +93,15 @@ module cmd_encoder #(
     end
   end
 
-  // in self-refresh from the cycle after SRE to the cycle of SRX on the pins
+  // in self-refresh from the cycle after SRE on the pins to the cycle of SRX on the pins. the flag
+  // follows only commands that reached the pins, because a core reset drops those still in the
+  // pipeline, and only a system reset clears it.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (system_reset) begin
       in_sr <= 1'b0;
     end else if (phy_row_cmd == ROW_SRE) begin
       in_sr <= 1'b1;
-    end else if (row_stage_cmd == ROW_SRX) begin
+    end else if (phy_row_cmd == ROW_SRX) begin
       in_sr <= 1'b0;
     end
   end

@@ -66,6 +66,9 @@ module pinyon_sched
   logic hclk_root;
   logic core_reset;
   logic ahb_reset;
+  logic system_reset_hi;
+  logic system_reset_core;
+  logic system_reset;
   logic clock_select_lo;
   logic accept_en;
   logic sr_req;
@@ -104,9 +107,11 @@ module pinyon_sched
     .ck_lo(ck_lo),
     .scan_clk(scan_clk),
     .reset_n(core_rst_n),
+    .ahb_reset_n(hresetn),
     .test_mode(test_mode),
     .select_lo(clock_select_lo),
-    .ck_core(ck_core)
+    .ck_core(ck_core),
+    .system_reset_hi(system_reset_hi)
   );
 
   clock_mux u_hclk_test_mux (
@@ -123,6 +128,15 @@ module pinyon_sched
     .test_mode(test_mode),
     .reset(core_reset)
   );
+
+  // a system reset also clears the rate, the switch select and the self-refresh flags
+  synchronizer #(.WIDTH(1)) u_system_reset_sync (
+    .clk(ck_core),
+    .data_in(system_reset_hi),
+    .data_out(system_reset_core)
+  );
+
+  assign system_reset = core_reset & system_reset_core;
 
   reset_sync u_ahb_reset_sync (
     .clk(hclk_root),
@@ -191,6 +205,7 @@ module pinyon_sched
   rate_ctrl u_rate_ctrl (
     .clk(ck_core),
     .rst(core_reset),
+    .system_reset(system_reset),
     .go_pending(go_pending),
     .go_target_lo(go_target_lo),
     .go_take(go_take),
@@ -213,6 +228,7 @@ module pinyon_sched
   channel #(.WINDOW_DEPTH(WINDOW_DEPTH)) u_channel0 (
     .clk(ck_core),
     .rst(core_reset),
+    .system_reset(system_reset),
     .test_mode(test_mode),
     .cfg(cfg0),
     .cfg_valid(cfg_valid),
@@ -240,6 +256,7 @@ module pinyon_sched
   channel #(.WINDOW_DEPTH(WINDOW_DEPTH)) u_channel1 (
     .clk(ck_core),
     .rst(core_reset),
+    .system_reset(system_reset),
     .test_mode(test_mode),
     .cfg(cfg1),
     .cfg_valid(cfg_valid),

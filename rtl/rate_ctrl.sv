@@ -1,6 +1,7 @@
 module rate_ctrl (
   input  logic clk,
   input  logic rst,
+  input  logic system_reset,
   input  logic go_pending,
   input  logic go_target_lo,
   output logic go_take,
@@ -41,6 +42,7 @@ module rate_ctrl (
   state_t state;
   logic [4:0] count;
   logic target_lo;
+  logic switch_settling;
   logic both_in_sr;
   logic both_running;
 
@@ -57,20 +59,34 @@ module rate_ctrl (
       load_rate_lo <= 1'b0;
       accept_en <= 1'b0;
       sr_req <= 1'b0;
-      phy_rate_lo <= 1'b0;
-      slice_rate_lo <= 1'b0;
-      clock_select_lo <= 1'b0;
       busy <= 1'b0;
+
+      // a core reset alone keeps the rate and the switch
+      if (system_reset) begin
+        phy_rate_lo <= 1'b0;
+        slice_rate_lo <= 1'b0;
+        clock_select_lo <= 1'b0;
+        switch_settling <= 1'b0;
+      end
     end else begin
       load_request <= 1'b0;
       count <= count + 5'd1;
 
       case (state)
-        // startup at full rate
+        // startup at the rate in use. a core reset that cut a rate sequence short after P
+        // finishes the clock change first, with both channels still in self-refresh.
         STATE_START: begin
-          load_request <= 1'b1;
-          load_rate_lo <= 1'b0;
-          state <= STATE_START_LOAD;
+          target_lo <= phy_rate_lo;
+          count <= '0;
+          if (clock_select_lo != phy_rate_lo) begin
+            state <= STATE_RATE_HOLD;
+          end else if (switch_settling) begin
+            state <= STATE_SWITCH;
+          end else begin
+            load_request <= 1'b1;
+            load_rate_lo <= phy_rate_lo;
+            state <= STATE_START_LOAD;
+          end
         end
 
         STATE_START_LOAD: begin
@@ -113,6 +129,7 @@ module rate_ctrl (
         STATE_RATE_HOLD: begin
           if (count == RATE_HOLD_CYCLES - 5'd1) begin
             clock_select_lo <= target_lo;
+            switch_settling <= 1'b1;
             count <= '0;
             state <= STATE_SWITCH;
           end
@@ -120,6 +137,7 @@ module rate_ctrl (
 
         STATE_SWITCH: begin
           if (count == SWITCH_CYCLES - 5'd1) begin
+            switch_settling <= 1'b0;
             state <= STATE_LOAD;
           end
         end

@@ -4,6 +4,7 @@ module refresh_ctrl (
   input  pinyon_pkg::timing_set_t cfg,
   input  logic cfg_valid,
   input  logic sr_req,
+  input  logic in_sr,
 
   input  logic fire_prea,
   input  logic fire_sre,
@@ -27,12 +28,15 @@ module refresh_ctrl (
     MODE_RUN,
     MODE_ENTER,
     MODE_SELF,
-    MODE_EXIT
+    MODE_EXIT,
+    MODE_WAKE
   } mode_t;
 
   mode_t mode;
   mode_t mode_next;
   logic [7:0] settle_count;
+  logic loaded;
+  logic [7:0] startup_wait;
   logic [7:0] self_count;
   logic [15:0] interval_count;
   logic [15:0] interval_last;
@@ -46,6 +50,13 @@ module refresh_ctrl (
     mode_next = mode;
     case (mode)
       MODE_INIT: begin
+        if (fire_prea) begin
+          mode_next = MODE_START;
+        end else if (fire_srx) begin
+          mode_next = MODE_WAKE;
+        end
+      end
+      MODE_WAKE: begin
         if (fire_prea) begin
           mode_next = MODE_START;
         end
@@ -88,6 +99,23 @@ module refresh_ctrl (
     end
   end
 
+  // a core reset can fall just after an SRX, ACT, WR or REFPB reached the pins, so the first PREA after
+  // the load waits the largest of tXS, tRAS, tWR and tRFCpb.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= cfg_valid;
+    end
+  end
+
+  always_comb begin
+    startup_wait = cfg.t_xs;
+    if (cfg.t_ras > startup_wait) startup_wait = cfg.t_ras;
+    if (cfg.t_wr > startup_wait) startup_wait = cfg.t_wr;
+    if (cfg.t_rfcpb > startup_wait) startup_wait = cfg.t_rfcpb;
+  end
+
   // tRP after PREA and tXS after SRX, counted from the decision cycle. the pin pipeline delays every later command by the same three cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -96,6 +124,8 @@ module refresh_ctrl (
       settle_count <= cfg.t_rp;
     end else if (fire_srx) begin
       settle_count <= cfg.t_xs;
+    end else if ((mode == MODE_INIT) && cfg_valid && !loaded) begin
+      settle_count <= startup_wait;
     end else if (settle_count != 8'd0) begin
       settle_count <= settle_count - 8'd1;
     end
@@ -112,8 +142,10 @@ module refresh_ctrl (
     end
   end
 
-  assign want_prea = (mode == MODE_INIT) & cfg_valid;
-  assign want_srx = (mode == MODE_SELF) & ~sr_req & (self_count >= cfg.t_ckesr);
+  // a channel that a core reset left in self-refresh leaves it first, and sends PREA tXS after SRX.
+  // tCKESR is counted again from the end of the reset.
+  assign want_prea = cfg_valid & loaded & (settle_count == 8'd0) & (((mode == MODE_INIT) & ~in_sr) | (mode == MODE_WAKE));
+  assign want_srx = (((mode == MODE_SELF) & ~sr_req) | ((mode == MODE_INIT) & in_sr & cfg_valid)) & (self_count >= cfg.t_ckesr);
   assign scheduling = mode == MODE_RUN;
   assign entering = mode == MODE_ENTER;
   assign refresh_allowed = (mode == MODE_RUN) | (mode == MODE_ENTER);

@@ -42,22 +42,22 @@ reason = "IDLE and BUSY both mean no transfer and NONSEQ and SEQ are served alik
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_clock_switch.u_hi_reset_sync.u_sync.first_stage", "u_clock_switch.u_lo_reset_sync.u_sync.first_stage", "u_core_reset_sync.u_sync.first_stage"]
-reason = "core_rst_n is asynchronous at the pin and is synchronized on ck_hi, ck_lo and ck_core"
+to = ["u_clock_switch.u_hi_reset_sync.u_sync.first_stage", "u_core_reset_sync.u_sync.first_stage"]
+reason = "core_rst_n is asynchronous at the pin and is synchronized on ck_hi and ck_core"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_ahb_reset_sync.u_sync.first_stage"]
-reason = "hresetn is asynchronous at the pin and is synchronized on hclk"
+to = ["u_ahb_reset_sync.u_sync.first_stage", "u_clock_switch.u_hi_ahb_reset_sync.u_sync.first_stage"]
+reason = "hresetn is asynchronous at the pin and is synchronized on hclk, and on ck_hi for the clock switch's system reset"
 
 # single-bit handshakes and status between hclk and ck_core, and inside the clock switch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.go_request", "u_config_sync.go_ack", "u_config_sync.load_req", "u_config_sync.load_ack",
   "u_config_sync.status_core", "u_rate_ctrl.state[0]", "u_clock_switch.grant_lo", "u_clock_switch.u_grant_sync.data_out",
-  "u_rate_ctrl.clock_select_lo"]
-reason = "four-phase request and acknowledge bits, the STATUS bits that change only after a handshake, and the switch's select, grant and grant echo; each passes a two-register synchronizer"
+  "u_rate_ctrl.clock_select_lo", "u_clock_switch.system_reset_hi"]
+reason = "four-phase request and acknowledge bits, the STATUS bits that change only after a handshake, the switch's select, grant and grant echo, and the system reset from the ck_hi side into ck_core; each passes a two-register synchronizer"
 
 # held data, sampled once its handshake has passed a synchronizer
 [[crossing]]
