@@ -99,7 +99,7 @@ otherwise. Bench runs are named by their +test argument.
      - A core reset alone at low rate sends PREA at full rate to a DRAM that is still set for low rate and not in self-refresh. A core reset during a rate sequence forgets that the DRAM is in self-refresh.
      - high
      - Fixed. The rate, the clock switch and each channel's self-refresh flag are cleared only by a system reset (hresetn low during a core reset). After a core reset alone the block restarts at the rate in use, finishes a clock change that had passed P, and a channel left in self-refresh issues SRX before its PREA.
-     - bench resets (core reset alone at low rate), bench rate (core reset in each step of a sequence, both directions), reset X-check
+     - bench resets (core reset alone at low rate in mid-traffic, and in each step of a sequence in both directions, each followed by checked traffic), reset X-check
    * - DR-18
      - With writes above the high watermark and a read past its wait limit, the direction flips every cycle and the read never meets its turnaround time.
      - high
@@ -143,5 +143,5 @@ otherwise. Bench runs are named by their +test argument.
    * - DR-26
      - The coverage named for DR-17 does not pass. bench resets fails for seeds 1, 3 and 6, because the reset in step 2 towards full rate finds both channels in self-refresh and the reset in step 5 towards full rate finds neither, so the cases with one channel in self-refresh are missed. The rate-switch simulation still expects full rate and PREA first after its core reset and leaves the checker's new inputs (hresetn, rate_lo, pending_low_set) open, with 8 errors. The step cases are in bench resets, not bench rate.
      - medium
-     - Open. The step 2 and step 5 cases wait until exactly one channel is in self-refresh, the rate-switch bench expects the kept rate and SRX before PREA, and DR-17 names bench resets.
+     - Fixed in the bench: the step 2 and step 5 cases give one channel a burst of row misses at the go, so that exactly one channel is in self-refresh at the reset, and DR-17 names bench resets (seeds 1 to 16 pass). The rate-switch simulation's part is open.
      - bench resets (seeds 1 to 6), rate-switch simulation on RTL

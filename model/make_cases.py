@@ -78,7 +78,7 @@ FAST = TimingSet(
 )
 FAST_LOW = TimingSet(
     t_rcd=2, t_rp=2, t_ras=4, t_rrd=1, t_faw=5, t_ccd_l=1, t_ccd_s=1, t_rtw=2,
-    t_wtr=2, t_rtp=1, t_wr=3, wl=3, t_rfcpb=5, t_xs=6, t_ckesr=2, t_refi=80,
+    t_wtr=2, t_rtp=1, t_wr=4, wl=3, t_rfcpb=5, t_xs=6, t_ckesr=2, t_refi=80,
     postpone=4, miss_age=8, dir_wait=8, dir_hold=4, write_high=12, write_low=4,
 )
 
@@ -94,13 +94,18 @@ TIMING_CASES = {
     "load": (replace(FULL_RATE_RESET, t_rcd=20, t_rp=18, t_ras=36, t_rrd=6, t_faw=24, t_ccd_l=3,
                      t_ccd_s=2, t_rtw=12, t_wtr=10, t_rtp=6, t_wr=24, wl=9, t_rfcpb=64, t_xs=70,
                      t_ckesr=10), LOW_RATE_RESET),
-    "rate": (replace(FAST, t_refi=120), replace(FAST_LOW, t_rcd=3, wl=4)),
+    "rate": (replace(FAST, t_refi=120), replace(FAST_LOW, t_rcd=3, wl=4, t_wr=5)),
     # a tCKESR longer than a load, so that it sets the time of SRX
     "rate_new": (replace(FAST, t_rcd=6, t_rp=5, wl=7, t_wr=9, t_refi=100, postpone=3, t_ckesr=100),
-                 replace(FAST_LOW, t_rcd=3, wl=4)),
+                 replace(FAST_LOW, t_rcd=3, wl=4, t_wr=5)),
+    # tCKESR long enough that a core reset can land between the clock change and SRX, a tRAS that
+    # keeps a busy channel out of self-refresh well after an idle one has entered it, and tXS, tWR
+    # and tRFCpb near the reset values, so that each of them can bind the PREA after a core reset
+    "steps": (replace(FAST, t_ras=80, t_wr=20, t_rfcpb=60, t_xs=64, t_ckesr=120),
+              replace(FAST_LOW, t_ras=40, t_wr=10, t_rfcpb=30, t_xs=32, t_ckesr=60)),
     "random1": (replace(FAST, wl=0, postpone=0, t_rrd=0), FAST_LOW),
-    "random2": (replace(FAST, t_rcd=9, t_faw=20, t_rtw=7, t_wtr=6, wl=11, t_refi=200),
-                replace(FAST_LOW, t_rcd=4, t_rp=3, wl=6, t_refi=90, postpone=5)),
+    "random2": (replace(FAST, t_rcd=9, t_faw=20, t_rtw=7, t_wtr=6, wl=11, t_wr=12, t_refi=200),
+                replace(FAST_LOW, t_rcd=4, t_rp=3, wl=6, t_wr=7, t_refi=90, postpone=5)),
 }
 
 
@@ -399,6 +404,9 @@ def main():
 
     files = {}
     for name, (full, low) in TIMING_CASES.items():
+        for timing in (full, low):
+            if timing.programming_faults():
+                raise SystemExit(f"timing case {name}: {'; '.join(timing.programming_faults())}")
         files[f"timing_{name}.hex"] = timing_text(full, low)
     for channel in (0, 1):
         rng = random.Random(1000 + channel)

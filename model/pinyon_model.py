@@ -110,6 +110,18 @@ class TimingSet:
             values[name] = value
         return TimingSet(**values)
 
+    def programming_faults(self) -> list[str]:
+        """Rules that software must keep when it programs a set."""
+        value = self.effective()
+        faults = []
+        if value.t_wr <= value.wl:
+            faults.append(f"tWR {value.t_wr} does not exceed WL {value.wl}")
+        if value.dir_hold <= max(value.t_rtw, value.t_wtr):
+            faults.append(f"dir_hold {value.dir_hold} does not exceed tRTW {value.t_rtw} and tWTR {value.t_wtr}")
+        if value.write_low >= value.write_high:
+            faults.append(f"write_low {value.write_low} is not below write_high {value.write_high}")
+        return faults
+
     def registers(self) -> list[int]:
         words = []
         for offset in sorted(REGISTER_FIELDS):

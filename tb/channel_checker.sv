@@ -6,6 +6,7 @@ module channel_checker
 ) (
   input logic sample_clk,
   input logic core_rst_n,
+  input logic hresetn,
   input logic req_valid,
   input logic req_ready,
   input logic [63:0] req_data,
@@ -21,14 +22,16 @@ module channel_checker
   input logic [31:0] col_tag,
   input logic [255:0] wdata,
   input logic wdata_valid,
+  input logic rate_lo,
   input timing_set_t pending_set,
+  input timing_set_t pending_low_set,
   input timing_set_t alternate_set,
   input logic alternate_valid,
   input int wait_limit
 );
 
   // Outputs are judged only once a reset has lasted its specified minimum length, because ck_core
-  // may stop while the clock switch returns to ck_hi and the outputs then hold their last values.
+  // may stop while the clock switch changes source and the outputs then hold their last values.
   localparam real RESET_SETTLE_NS = 34.2;
   // the bench does not know which cycle of the startup PREA or SRX starts the refresh interval
   localparam int REFRESH_SLACK = 4;
@@ -59,11 +62,23 @@ module channel_checker
 
   int cycle;
   int error_count;
+  int printed;
+  int print_limit;
   real reset_start;
   bit in_reset;
   bit startup;
   bit prea_seen;
   int prea_cycle;
+
+  // The DRAM keeps its self-refresh state and rate across a core reset, so a channel that was in
+  // self-refresh owes SRX before its startup PREA. dram_known is 0 until the power-on reset ends.
+  bit dram_known;
+  bit srx_first;
+  bit srx_seen;
+  int reset_end;
+
+  // hresetn low during a core reset makes a system reset, which also resets the DRAM
+  bit system_reset;
 
   timing_set_t active_set;
   timing_set_t rule;
@@ -108,6 +123,7 @@ module channel_checker
   int act_history[4];
   int last_sre;
   int last_srx;
+  logic sre_rate_lo;
   bit self_refresh;
   int sre_count;
   int srx_count;
@@ -115,6 +131,7 @@ module channel_checker
   // refresh account
   bit refresh_running;
   int refresh_start;
+  int refresh_early_start;
   int refresh_paid;
   int next_refresh_bank;
 
@@ -124,18 +141,28 @@ module channel_checker
   int issued_ready[2][$];
   int issued_at[2][$];
 
-  function automatic int owed_at(input int when);
-    if (!refresh_running || when < refresh_start) begin
+  // After a core reset with the DRAM in self-refresh both SRX and the startup PREA may start the
+  // refresh count, so a REFPB is judged from the earlier and the postponement limit from the later.
+  function automatic int owed_at(input int when, input bit from_early = 0);
+    int start;
+    start = from_early ? refresh_early_start : refresh_start;
+    if (!refresh_running || when < start) begin
       return 0;
     end
-    return (when - refresh_start) / int'(rule.t_refi) - refresh_paid;
+    return (when - start) / int'(rule.t_refi) - refresh_paid;
   endfunction
 
   task automatic fail(input string message);
     error_count++;
-    if (error_count <= 30) begin
+    if (printed < print_limit) begin
+      printed++;
       $display("ERROR ch%0d cycle %0d (%0t): %0s", CHANNEL, cycle, $realtime, message);
     end
+  endtask
+
+  // a few more messages for each case of a run
+  task automatic new_case();
+    print_limit = printed + 10;
   endtask
 
   function automatic int later(input int earliest, input int then, input int limit);
@@ -145,25 +172,19 @@ module channel_checker
     return earliest;
   endfunction
 
+  // From P of a switch to low rate the bench counts ck_lo cycles, while ck_core still runs at least
+  // 8 ck_hi cycles, so a tCKESR that spans the switch is credited with 4 cycles.
+  function automatic int ckesr_credit();
+    return (sre_rate_lo === 1'b0 && rate_lo === 1'b1) ? 4 : 0;
+  endfunction
+
   task automatic at_least(input int then, input int limit, input string rule_name, input string what);
     if (then != NEVER && cycle - then < limit) begin
       fail($sformatf("%0s: %0s %0d cycles after, limit %0d", rule_name, what, cycle - then, limit));
     end
   endtask
 
-  task automatic clear_state();
-    waiting.delete();
-    row_log.delete();
-    arrival_at.delete();
-    column_at.delete();
-    column_earliest.delete();
-    word_of.delete();
-    line_store.delete();
-    wdata_expected.delete();
-    arrival_order = 0;
-    writes_accepted = 0;
-    lines_accepted = 0;
-    lines_released = 0;
+  task automatic clear_dram_state();
     for (int b = 0; b < BANKS; b++) begin
       bank_open[b] = 0;
       open_row[b] = '0;
@@ -184,9 +205,26 @@ module channel_checker
     last_any_write = NEVER;
     last_any_pre = NEVER;
     last_any_refpb = NEVER;
+    self_refresh = 0;
     last_sre = NEVER;
     last_srx = NEVER;
-    self_refresh = 0;
+  endtask
+
+  // The block forgets its requests and its refresh count at a core reset. The DRAM keeps its open
+  // banks, its command history and its self-refresh state.
+  task automatic clear_state();
+    waiting.delete();
+    row_log.delete();
+    arrival_at.delete();
+    column_at.delete();
+    column_earliest.delete();
+    word_of.delete();
+    line_store.delete();
+    wdata_expected.delete();
+    arrival_order = 0;
+    writes_accepted = 0;
+    lines_accepted = 0;
+    lines_released = 0;
     refresh_running = 0;
     refresh_paid = 0;
     next_refresh_bank = 0;
@@ -198,13 +236,19 @@ module channel_checker
     end
     prea_seen = 0;
     prea_cycle = NEVER;
+    srx_first = 0;
+    srx_seen = 0;
     startup = 1;
   endtask
 
   initial begin
     cycle = 0;
     error_count = 0;
+    printed = 0;
+    print_limit = 30;
     in_reset = 0;
+    dram_known = 0;
+    system_reset = 0;
     requests_served = 0;
     max_outstanding = 0;
     max_lines_held = 0;
@@ -213,6 +257,7 @@ module channel_checker
     srx_count = 0;
     resolved_alternate = 0;
     alternate_live = 0;
+    clear_dram_state();
     clear_state();
   end
 
@@ -399,7 +444,13 @@ module channel_checker
     end
     row_log.push_back(record);
     if (self_refresh && row_cmd != ROW_SRX) begin
-      fail($sformatf("self-refresh: %0s between SRE and SRX", row_name(row_cmd)));
+      if (row_cmd == ROW_PREA) begin
+        fail("self-refresh: PREA to a DRAM in self-refresh");
+      end else begin
+        fail($sformatf("self-refresh: %0s between SRE and SRX", row_name(row_cmd)));
+      end
+      // take the DRAM as out of self-refresh from here, so that one fault is reported once
+      self_refresh = 0;
     end
     case (row_cmd)
       ROW_ACT: begin
@@ -413,6 +464,9 @@ module channel_checker
         at_least(last_srx, rule.t_xs, "tXS", "ACT after SRX");
       end
       ROW_PRE, ROW_PREA: begin
+        if (row_cmd == ROW_PREA) begin
+          at_least(last_srx, rule.t_xs, "tXS", "PREA after SRX");
+        end
         if (row_cmd == ROW_PRE && !bank_open[row_bank]) begin
           fail($sformatf("bank state: PRE to closed bank %0d", row_bank));
         end
@@ -434,7 +488,7 @@ module channel_checker
         if (row_bank != next_refresh_bank[3:0]) begin
           fail($sformatf("refresh: REFPB to bank %0d, bank %0d is next in turn", row_bank, next_refresh_bank));
         end
-        if (owed_at(cycle + REFRESH_SLACK) < 1) begin
+        if (owed_at(cycle + REFRESH_SLACK, 1) < 1) begin
           fail("refresh: REFPB with no refresh owed");
         end
       end
@@ -451,8 +505,13 @@ module channel_checker
         if (!self_refresh) begin
           fail("self-refresh: SRX outside self-refresh");
         end
-        // the sequence loads the new set before SRX, so SRX keeps the new set's tCKESR
-        at_least(last_sre, int'(pending_set.t_ckesr), "tCKESR", "SRX after SRE");
+        // The sequence loads the new set before SRX, so SRX keeps the new set's tCKESR. After a
+        // core reset the set is the one loaded for the rate that was kept.
+        at_least(last_sre, int'(startup ? active_set.t_ckesr : pending_set.t_ckesr) - ckesr_credit(), "tCKESR",
+                 "SRX after SRE");
+        if (startup) begin
+          at_least(reset_end, int'(active_set.t_ckesr) - ckesr_credit(), "tCKESR", "SRX after the end of the core reset");
+        end
       end
       default: ;
     endcase
@@ -470,7 +529,7 @@ module channel_checker
     last_column = cycle;
   endtask
 
-  task automatic apply_row();
+  task automatic apply_dram_row();
     case (row_cmd)
       ROW_ACT: begin
         bank_open[row_bank] = 1;
@@ -492,36 +551,60 @@ module channel_checker
           last_pre[b] = cycle;
         end
         last_any_pre = cycle;
+      end
+      ROW_REFPB: begin
+        last_refpb[row_bank] = cycle;
+        last_any_refpb = cycle;
+      end
+      ROW_SRE: begin
+        self_refresh = 1;
+        last_sre = cycle;
+        sre_rate_lo = rate_lo;
+        sre_count++;
+      end
+      ROW_SRX: begin
+        self_refresh = 0;
+        last_srx = cycle;
+        srx_count++;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic apply_row();
+    apply_dram_row();
+    case (row_cmd)
+      ROW_PREA: begin
         if (!prea_seen) begin
           prea_seen = 1;
           prea_cycle = cycle;
+          if (!refresh_running) begin
+            refresh_early_start = cycle;
+          end
           refresh_running = 1;
           refresh_start = cycle;
           refresh_paid = 0;
         end
       end
       ROW_REFPB: begin
-        last_refpb[row_bank] = cycle;
-        last_any_refpb = cycle;
         refresh_paid++;
         next_refresh_bank = (next_refresh_bank + 1) % BANKS;
       end
       ROW_SRE: begin
-        self_refresh = 1;
-        last_sre = cycle;
-        sre_count++;
         refresh_running = 0;
         refresh_paid = 0;
       end
       ROW_SRX: begin
-        self_refresh = 0;
-        last_srx = cycle;
-        srx_count++;
         refresh_running = 1;
         refresh_start = cycle;
+        refresh_early_start = cycle;
         refresh_paid = 0;
-        active_set = pending_set;
-        alternate_live = 0;
+        if (startup) begin
+          srx_seen = 1;
+        end else begin
+          active_set = pending_set;
+          alternate_live = 0;
+        end
       end
       default: ;
     endcase
@@ -792,6 +875,21 @@ module channel_checker
     check_high_watermark();
   endtask
 
+  // Commands may still leave in the first cycles of a core reset, before it reaches the logic. The
+  // DRAM takes them, so they count for its state and history, but the requests behind them are gone.
+  task automatic track_dram();
+    if (row_cmd == ROW_SRX) begin
+      if (!self_refresh) begin
+        fail("self-refresh: SRX outside self-refresh");
+      end
+      at_least(last_sre, int'(active_set.t_ckesr) - ckesr_credit(), "tCKESR", "SRX after SRE");
+    end
+    if (col_cmd != COL_NOP) begin
+      apply_column();
+    end
+    apply_dram_row();
+  endtask
+
   always @(posedge sample_clk) begin
     cycle++;
     rule = alternate_live ? min_set(active_set, alternate_set) : active_set;
@@ -800,11 +898,18 @@ module channel_checker
       if (!in_reset) begin
         in_reset = 1;
         reset_start = $realtime;
+        system_reset = 0;
         clear_state();
       end
-      active_set = pending_set;
-      alternate_live = alternate_valid;
+      if (!hresetn) begin
+        system_reset = 1;
+      end
+      active_set = rate_lo ? pending_low_set : pending_set;
+      alternate_live = alternate_valid && !rate_lo;
       resolved_alternate = 0;
+      if (dram_known) begin
+        track_dram();
+      end
       if ($realtime - reset_start >= RESET_SETTLE_NS) begin
         if (row_cmd != ROW_NOP || col_cmd != COL_NOP || wdata_valid) begin
           fail("reset: command or write data during core reset");
@@ -814,7 +919,15 @@ module channel_checker
         end
       end
     end else begin
+      if (in_reset || !dram_known) begin
+        if (system_reset) begin
+          clear_dram_state();
+        end
+        srx_first = self_refresh;
+        reset_end = cycle;
+      end
       in_reset = 0;
+      dram_known = 1;
 
       // transfers
       if (req_valid && req_ready) begin
@@ -832,8 +945,14 @@ module channel_checker
 
       check_fields();
       if (!prea_seen && (row_cmd != ROW_NOP || col_cmd != COL_NOP)) begin
-        if (row_cmd != ROW_PREA || col_cmd != COL_NOP) begin
-          fail($sformatf("reset: first command after core reset is %0s, not PREA", row_name(row_cmd)));
+        if (srx_first && !srx_seen) begin
+          if (row_cmd != ROW_SRX || col_cmd != COL_NOP) begin
+            fail($sformatf("reset: first command after a core reset in self-refresh is %0s, not SRX",
+                           col_cmd != COL_NOP ? "a column command" : row_name(row_cmd)));
+          end
+        end else if (row_cmd != ROW_PREA || col_cmd != COL_NOP) begin
+          fail($sformatf("reset: %0s command after core reset is %0s, not PREA", srx_first ? "second" : "first",
+                         col_cmd != COL_NOP ? "a column command" : row_name(row_cmd)));
         end
       end
       if (row_cmd != ROW_NOP && col_cmd != COL_NOP) begin

@@ -139,6 +139,7 @@ module pinyon_sched_tb;
 
   // stimulus and checkers
   timing_set_t pending_set;
+  timing_set_t pending_low_set;
   timing_set_t alternate_set;
   logic alternate_valid;
   int wait_limit;
@@ -176,6 +177,7 @@ module pinyon_sched_tb;
   channel_checker #(.CHANNEL(0)) u_checker0 (
     .sample_clk(sample_clk),
     .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
     .req_valid(req_valid[0]),
     .req_ready(req0_ready),
     .req_data(req_data[0]),
@@ -191,7 +193,9 @@ module pinyon_sched_tb;
     .col_tag(phy0_col_tag),
     .wdata(phy0_wdata),
     .wdata_valid(phy0_wdata_valid),
+    .rate_lo(phy_rate_lo),
     .pending_set(pending_set),
+    .pending_low_set(pending_low_set),
     .alternate_set(alternate_set),
     .alternate_valid(alternate_valid),
     .wait_limit(wait_limit)
@@ -200,6 +204,7 @@ module pinyon_sched_tb;
   channel_checker #(.CHANNEL(1)) u_checker1 (
     .sample_clk(sample_clk),
     .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
     .req_valid(req_valid[1]),
     .req_ready(req1_ready),
     .req_data(req_data[1]),
@@ -215,7 +220,9 @@ module pinyon_sched_tb;
     .col_tag(phy1_col_tag),
     .wdata(phy1_wdata),
     .wdata_valid(phy1_wdata_valid),
+    .rate_lo(phy_rate_lo),
     .pending_set(pending_set),
+    .pending_low_set(pending_low_set),
     .alternate_set(alternate_set),
     .alternate_valid(alternate_valid),
     .wait_limit(wait_limit)
@@ -315,6 +322,8 @@ module pinyon_sched_tb;
   int seed;
   int unsigned random_state;
   int bench_errors;
+  int bench_printed;
+  int bench_print_limit;
   int cycle;
   bit finishing;
 
@@ -331,7 +340,8 @@ module pinyon_sched_tb;
 
   task automatic fail(input string message);
     bench_errors++;
-    if (bench_errors <= 30) begin
+    if (bench_printed < bench_print_limit) begin
+      bench_printed++;
       $display("ERROR bench cycle %0d (%0t): %0s", cycle, $realtime, message);
     end
   endtask
@@ -431,6 +441,7 @@ module pinyon_sched_tb;
     reset_set[1] = file_set[1];
     read_timing(timing_name);
     pending_set = write_registers ? file_set[0] : reset_set[0];
+    pending_low_set = write_registers ? file_set[1] : reset_set[1];
     alternate_set = reset_set[0];
     #(CORE_RESET_NS + 10.0);
     @(posedge ahb_drive);
@@ -525,6 +536,15 @@ module pinyon_sched_tb;
     end
   endtask
 
+  // core reset state, taken once the reset has reached the logic
+  localparam int RESET_GRACE = 5;
+  int reset_cycles;
+  bit system_reset;
+  logic kept_rate_lo;
+  logic reset_rate_lo;
+  bit reset_self_refresh[2];
+  bit hold_valid_check;
+
   // rate sequence
   bit sequence_armed;
   bit sequence_target_lo;
@@ -583,11 +603,22 @@ module pinyon_sched_tb;
     end
 
     // rate outputs
+    reset_cycles = core_rst_n ? 0 : reset_cycles + 1;
+    system_reset = !core_rst_n && (system_reset || !hresetn);
+    if (!u_checker0.dram_known || system_reset) begin
+      kept_rate_lo = phy_rate_lo;
+    end
     if (core_rst_n && phy_rate_lo !== slice_rate_lo) begin
       fail("slice_rate_lo differs from phy_rate_lo");
     end
-    if (core_rst_n && phy_rate_lo !== last_phy_rate_lo) begin
-      if (!sequence_armed || sequence_fall < 0 || sequence_rise >= 0) begin
+    if (u_checker0.dram_known && !system_reset && phy_rate_lo !== last_phy_rate_lo) begin
+      // in the first cycles of a reset the sequence may still reach P, and nothing else may change the rate
+      if (reset_cycles > RESET_GRACE
+          || (reset_cycles > 0 && !(sequence_armed && sequence_fall >= 0 && sequence_rate_change < 0))) begin
+        fail($sformatf("rate: phy_rate_lo changed to %0d during a core reset, DRAM of channel 0 %0s, of channel 1 %0s",
+                       phy_rate_lo, u_checker0.self_refresh ? "in self-refresh" : "active",
+                       u_checker1.self_refresh ? "in self-refresh" : "active"));
+      end else if (!sequence_armed || sequence_fall < 0 || sequence_rise >= 0) begin
         fail("phy_rate_lo changed outside a rate sequence");
       end else begin
         if (!u_checker0.self_refresh || !u_checker1.self_refresh) begin
@@ -598,9 +629,15 @@ module pinyon_sched_tb;
         end
         sequence_rate_change = cycle;
         sequence_rate_time = $realtime;
+        kept_rate_lo = phy_rate_lo;
       end
     end
     last_phy_rate_lo = phy_rate_lo;
+    if (reset_cycles == RESET_GRACE) begin
+      reset_rate_lo = kept_rate_lo;
+      reset_self_refresh[0] = u_checker0.self_refresh;
+      reset_self_refresh[1] = u_checker1.self_refresh;
+    end
     if (slice_rate_lo !== bench_lo && (slice_rate_lo === 1'b0 || slice_rate_lo === 1'b1)) begin
       bench_lo = slice_rate_lo;
     end
@@ -634,10 +671,18 @@ module pinyon_sched_tb;
     end
   end
 
+  // A command bus that changes on a ck_hi edge between two ck_lo edges was driven at full rate.
+  always @(phy0_row_cmd or phy0_col_cmd or phy1_row_cmd or phy1_col_cmd) begin
+    if (u_checker0.dram_known && last_phy_rate_lo === 1'b1 && phy_rate_lo === 1'b1 && ck_hi === 1'b1
+        && ck_lo === 1'b0) begin
+      fail("rate: a command bus changed on a ck_hi edge between ck_lo edges while the DRAM runs at low rate");
+    end
+  end
+
   task automatic check_sequence_end();
     real old_period;
     real new_period;
-    if (test_name == "rate" && !(req_valid[0] && req_valid[1] && wd_valid[0] && wd_valid[1])) begin
+    if (hold_valid_check && !(req_valid[0] && req_valid[1] && wd_valid[0] && wd_valid[1])) begin
       fail("a sender was not holding valid across the rate sequence");
     end
     for (int c = 0; c < 2; c++) begin
@@ -928,6 +973,7 @@ module pinyon_sched_tb;
     timing_set_t full_set;
     timing_set_t low_set;
     start("rate", 1);
+    hold_valid_check = 1;
     full_set = file_set[0];
     low_set = file_set[1];
     load_streams("rate");
@@ -952,6 +998,162 @@ module pinyon_sched_tb;
     if (sequences_completed != 6) begin
       fail($sformatf("%0d of 6 rate sequences completed", sequences_completed));
     end
+    hold_valid_check = 0;
+  endtask
+
+  // cases of a run, each with its own error count and a few messages of its own
+  string case_name;
+  int case_errors;
+
+  task automatic case_begin(input string name);
+    case_name = name;
+    case_errors = total_errors();
+    bench_print_limit = bench_printed + 10;
+    u_checker0.new_case();
+    u_checker1.new_case();
+    $display("case %0s: starts in cycle %0d", name, cycle);
+  endtask
+
+  task automatic case_end();
+    $display("case %0s: %0d errors", case_name, total_errors() - case_errors);
+  endtask
+
+  task automatic wait_served(input int count, input int limit);
+    int base[2];
+    int waited;
+    base[0] = u_checker0.requests_served;
+    base[1] = u_checker1.requests_served;
+    waited = 0;
+    while (u_checker0.requests_served - base[0] < count || u_checker1.requests_served - base[1] < count) begin
+      @(posedge drive_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d and %0d requests served in %0d cycles after the core reset, %0d expected",
+                       u_checker0.requests_served - base[0], u_checker1.requests_served - base[1], limit, count));
+        return;
+      end
+    end
+  endtask
+
+  // A core reset keeps the rate and the DRAM's self-refresh state. The block must come back at the
+  // rate that phy_rate_lo showed when the reset reached the logic, with the set of that rate, and
+  // serve traffic at it. CTRL keeps the rate_req that software wrote.
+  task automatic kept_state_reset(input logic [31:0] control, input real length_ns);
+    logic expected_lo;
+    fork
+      core_reset(length_ns);
+      begin
+        @(negedge core_rst_n);
+        pending_set = file_set[0];
+        pending_low_set = file_set[1];
+      end
+    join
+    sequence_armed = 0;
+    expected_lo = reset_rate_lo;
+    $display("case %0s: reset at %0s rate, DRAM of channel 0 %0s, of channel 1 %0s", case_name,
+             expected_lo ? "low" : "full", reset_self_refresh[0] ? "in self-refresh" : "active",
+             reset_self_refresh[1] ? "in self-refresh" : "active");
+    wait_ready(4000);
+    if (phy_rate_lo !== expected_lo) begin
+      fail($sformatf("rate: phy_rate_lo is %0d after the core reset, the reset found %0d", phy_rate_lo, expected_lo));
+    end
+    expect_register(ADDR_CTRL, control);
+    wait_hclk(8);
+    expect_register(ADDR_STATUS, {29'b0, 1'b1, 1'b0, expected_lo});
+  endtask
+
+  // Core reset in one step of a rate sequence, each step found at the ports:
+  // 1 ready low, 2 first SRE, 3 phy_rate_lo changed, 4 inside the clock change,
+  // 5 new clock before SRX (to low rate) or the first SRX (to full rate), 6 ready high again.
+  // In steps 2 and 5 channel 0 is idle at the go and channel 1 has just started a burst of row
+  // misses, whose ACTs hold its PREs back by tRAS, so that the reset finds one channel in
+  // self-refresh and the other not.
+  task automatic reset_in_step(input int step, input bit target_lo);
+    bit start_lo;
+    bit expected_lo;
+    bit lopsided;
+    bit reached;
+    int sre[2];
+    int srx[2];
+    int waited;
+    int low_cycles;
+    real old_period;
+    real new_period;
+    start_lo = !target_lo;
+    if (phy_rate_lo !== start_lo) begin
+      rate_sequence(start_lo, file_set[start_lo], 0);
+    end
+    lopsided = step == 2 || (step == 5 && !target_lo);
+    for (int c = 0; c < 2; c++) begin
+      random_stream(c, lopsided ? 40 : 140, 4, 35, 30, 20);
+    end
+    wait_cycles(60 + random_below(60));
+    if (lopsided) begin
+      for (waited = 0; waited < 3000 && !(u_source0.done() && u_source1.done() && drained[0] && drained[1]); waited++) begin
+        @(posedge drive_clk);
+      end
+      random_stream(1, 32, 64, 0, 0, 0);
+      wait_cycles(14);
+    end
+    case_begin($sformatf("core reset in step %0d of a sequence to %0s rate", step, target_lo ? "low" : "full"));
+    if (u_checker0.outstanding() + u_checker1.outstanding() == 0) begin
+      fail("no request in flight at the go");
+    end
+    old_period = start_lo ? 2.0 * period_ns : period_ns;
+    new_period = target_lo ? 2.0 * period_ns : period_ns;
+    sre[0] = u_checker0.sre_count;
+    sre[1] = u_checker1.sre_count;
+    srx[0] = u_checker0.srx_count;
+    srx[1] = u_checker1.srx_count;
+    arm_sequence(target_lo, file_set[target_lo]);
+    ahb_write(ADDR_CTRL, {23'b0, 1'b1, 7'b0, target_lo});
+
+    // find the step
+    reached = 0;
+    low_cycles = 0;
+    for (waited = 0; waited < 6000 && !reached; waited++) begin
+      @(negedge sample_clk);
+      #0.001;
+      case (step)
+        1: begin
+          low_cycles = (req0_ready || req1_ready || wd0_ready || wd1_ready) ? 0 : low_cycles + 1;
+          reached = low_cycles >= 2;
+        end
+        2: reached = u_checker0.sre_count != sre[0] || u_checker1.sre_count != sre[1];
+        3, 4: reached = phy_rate_lo === target_lo;
+        5: reached = target_lo ? phy_rate_lo === target_lo
+                                : (u_checker0.srx_count != srx[0] || u_checker1.srx_count != srx[1]);
+        default: reached = sequence_done;
+      endcase
+    end
+    if (!reached) begin
+      fail($sformatf("step %0d of the rate sequence never came", step));
+    end
+    if (step == 4) begin
+      #(8.0 * old_period + 2.0 * new_period);
+    end else if (step == 5 && target_lo) begin
+      #(8.0 * old_period + 30.0 * new_period);
+    end
+
+    kept_state_reset({31'b0, target_lo}, CORE_RESET_NS);
+    for (int c = 0; c < 2; c++) begin
+      random_stream(c, 40, 4, 35, 30, 20);
+    end
+    wait_served(24, 4000);
+    expected_lo = step >= 3 ? target_lo : start_lo;
+    if (reset_rate_lo !== expected_lo) begin
+      fail($sformatf("stimulus: the reset in step %0d came at rate %0d", step, reset_rate_lo));
+    end
+    if ((step == 1 && (reset_self_refresh[0] || reset_self_refresh[1]))
+        || (step == 2 && !(reset_self_refresh[0] && !reset_self_refresh[1]))
+        || (step == 5 && !target_lo && !(!reset_self_refresh[0] && reset_self_refresh[1]))
+        || (step >= 3 && step <= 4 && !(reset_self_refresh[0] && reset_self_refresh[1]))
+        || (step == 5 && target_lo && !(reset_self_refresh[0] && reset_self_refresh[1]))
+        || (step == 6 && (reset_self_refresh[0] || reset_self_refresh[1]))) begin
+      fail($sformatf("stimulus: the reset in step %0d found self-refresh %0d and %0d", step, reset_self_refresh[0],
+                     reset_self_refresh[1]));
+    end
+    case_end();
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
@@ -962,7 +1164,12 @@ module pinyon_sched_tb;
     end
   endtask
 
+  // each step once towards low rate and once towards full rate, ordered so that few extra
+  // sequences are needed to reach the starting rate
+  localparam bit STEP_TARGETS[12] = '{1, 1, 1, 0, 1, 0, 0, 0, 0, 1, 0, 1};
+
   task automatic test_resets();
+    bit step_targets[12];
     logic [31:0] status;
     start("fast", 1);
     for (int c = 0; c < 2; c++) begin
@@ -1011,34 +1218,32 @@ module pinyon_sched_tb;
     rate_sequence(0, file_set[0], 0);
     wait_cycles(200);
 
-    // core reset at low rate and inside a sequence
+    // core reset alone at low rate in mid-traffic
     rate_sequence(1, file_set[1], 0);
     wait_cycles(200);
-    pending_set = file_set[0];
-    core_reset(2.0 * CORE_RESET_NS);
-    wait_ready(3000);
-    if (phy_rate_lo !== 1'b0) begin
-      fail("core reset did not return the block to full rate");
+    case_begin("core reset alone at low rate in mid-traffic");
+    if (u_checker0.outstanding() + u_checker1.outstanding() == 0) begin
+      fail("no request in flight at the core reset");
     end
-    expect_register(ADDR_CTRL, 32'h1);
-    wait_hclk(8);
-    expect_register(ADDR_STATUS, 32'h4);
-    wait_cycles(200);
+    kept_state_reset(32'h1, 2.0 * CORE_RESET_NS);
+    if (reset_rate_lo !== 1'b1 || reset_self_refresh[0] || reset_self_refresh[1]) begin
+      fail("stimulus: the core reset did not find both DRAMs active at low rate");
+    end
+    wait_served(24, 4000);
+    case_end();
+
+    // core reset inside a sequence that keeps the low rate
+    wait_cycles(100);
+    case_begin("core reset inside a sequence at low rate");
     arm_sequence(1, file_set[1]);
     ahb_write(ADDR_CTRL, 32'h101);
     wait_cycles(20 + random_below(40));
-    fork
-      core_reset(CORE_RESET_NS);
-      begin
-        @(negedge core_rst_n);
-        pending_set = file_set[0];
-        sequence_armed = 0;
-      end
-    join
-    wait_ready(3000);
-    wait_hclk(8);
-    expect_register(ADDR_STATUS, 32'h4);
-    ahb_write(ADDR_CTRL, 32'h0);
+    kept_state_reset(32'h1, CORE_RESET_NS);
+    wait_served(24, 4000);
+    case_end();
+
+    // back to full rate for the rest
+    rate_sequence(0, file_set[0], 0);
     wait_cycles(200);
 
     // core reset with hclk stopped
@@ -1069,6 +1274,59 @@ module pinyon_sched_tb;
     expect_register(12'h018, 32'h00000614);
     expect_register(12'h004, {reset_set[0].t_rtw, reset_set[0].t_ccd_s, reset_set[0].t_ccd_l, reset_set[0].t_faw});
     wait_ready(3000);
+    run_traffic(30000);
+
+    // core reset in each step of a rate sequence, towards each rate
+    read_timing("steps");
+    program_timing();
+    rate_sequence(0, file_set[0], 0);
+    step_targets = STEP_TARGETS;
+    foreach (step_targets[i]) begin
+      reset_in_step(i % 6 + 1, step_targets[i]);
+    end
+
+    // system reset with both DRAMs in self-refresh and the rate changing
+    if (phy_rate_lo !== 1'b0) begin
+      rate_sequence(0, file_set[0], 0);
+    end
+    for (int c = 0; c < 2; c++) begin
+      random_stream(c, 100, 4, 35, 30, 20);
+    end
+    wait_cycles(80);
+    case_begin("system reset in step 3 of a sequence to low rate");
+    arm_sequence(1, file_set[1]);
+    ahb_write(ADDR_CTRL, 32'h101);
+    for (int i = 0; i < 6000 && phy_rate_lo !== 1'b1; i++) begin
+      @(posedge drive_clk);
+    end
+    if (phy_rate_lo !== 1'b1 || !u_checker0.self_refresh || !u_checker1.self_refresh) begin
+      fail("stimulus: the system reset did not find both DRAMs in self-refresh after P");
+    end
+    pending_set = reset_set[0];
+    pending_low_set = reset_set[1];
+    fork
+      begin
+        top_hresetn = 0;
+        #(AHB_RESET_NS);
+        top_hresetn = 1;
+      end
+      begin
+        #0.3;
+        core_rst_n = 0;
+        #(CORE_RESET_NS);
+        core_rst_n = 1;
+      end
+    join
+    sequence_armed = 0;
+    wait_ready(4000);
+    if (phy_rate_lo !== 1'b0) begin
+      fail("rate: a system reset did not return the block to full rate");
+    end
+    expect_register(ADDR_CTRL, 32'h0);
+    wait_hclk(8);
+    expect_register(ADDR_STATUS, 32'h4);
+    wait_served(24, 4000);
+    case_end();
     run_traffic(30000);
   endtask
 
@@ -1118,8 +1376,9 @@ module pinyon_sched_tb;
         pending_set = reset_set[0];
         alternate_set = file_set[0];
         alternate_valid = 1;
+        // a system reset, so the core reset lasts its minimum length after hresetn falls
         fork
-          core_reset(CORE_RESET_NS);
+          core_reset(CORE_RESET_NS + 1.0);
           begin
             #0.7;
             top_hresetn = 0;
@@ -1215,7 +1474,7 @@ module pinyon_sched_tb;
     end
     verbose = $test$plusargs("verbose");
     random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
-    watchdog_ns = 60000.0;
+    watchdog_ns = test_name == "resets" ? 120000.0 : 60000.0;
     core_rst_n = 0;
     top_hresetn = 0;
     test_mode = 0;
@@ -1227,6 +1486,11 @@ module pinyon_sched_tb;
     alternate_valid = 0;
     wait_limit = 4096;
     bench_errors = 0;
+    bench_printed = 0;
+    bench_print_limit = 30;
+    hold_valid_check = 0;
+    reset_cycles = 0;
+    system_reset = 0;
     cycle = 0;
     finishing = 0;
     sequence_armed = 0;

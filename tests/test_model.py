@@ -311,6 +311,21 @@ def test_directed_set_makes_the_rules_bind():
     assert rate_new.t_ckesr > 64
 
 
+@pytest.mark.parametrize("name", sorted(make_cases.TIMING_CASES))
+def test_timing_cases_keep_the_programming_rules(name):
+    for timing in make_cases.TIMING_CASES[name]:
+        assert timing.programming_faults() == []
+
+
+def test_programming_rules_catch_a_short_write_recovery():
+    assert any("tWR" in fault for fault in replace(SMALL, t_wr=4, wl=4).programming_faults())
+    assert any("tWR" in fault for fault in replace(SMALL, t_wr=1, wl=0).programming_faults())
+    assert replace(SMALL, t_wr=3, wl=1).programming_faults() == []
+    assert any("dir_hold" in fault for fault in replace(SMALL, dir_hold=3).programming_faults())
+    assert FULL_RATE_RESET.programming_faults() == []
+    assert LOW_RATE_RESET.programming_faults() == []
+
+
 def test_generated_cases_are_current(tmp_path):
     sys_argv = sys.argv
     sys.argv = ["make_cases.py", "--out", str(tmp_path)]
