@@ -2,6 +2,7 @@ read_db build/pinyon_sched/route/global.odb
 source flow/libraries.tcl
 read_libraries SS
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/full_rate.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}

@@ -2,6 +2,7 @@ read_db build/pinyon_sched/pdn.odb
 source flow/libraries.tcl
 read_libraries SS
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/wire_rc.tcl
 read_sdc constraints/full_rate.sdc
 
 # signals stay on M2 to M7, since M8 and M9 carry the supply mesh

@@ -3,6 +3,7 @@ read_db build/pinyon_sched/place.odb
 source flow/libraries.tcl
 read_libraries SS
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/wire_rc.tcl
 read_sdc constraints/$mode.sdc
 estimate_parasitics -placement
 

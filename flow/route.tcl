@@ -17,6 +17,7 @@ foreach {corner process} {ss SS ff FF} {
 set ::clock_tree_built 1
 read_sdc constraints/full_rate.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 source flow/libraries.tcl
 pad_dense_cells
@@ -32,12 +33,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on global route parasitics. Run 09's worst path read +6.9 ps on these parasitics and -71.9 ps once
-# extracted, so the margin here is raised from 10 to 40 ps.
+# Repair on global route parasitics. With the wire figures of runs/10_rc_correlation.rst, the 95th percentile of
+# the slack that these parasitics overstate on run 09's worst 300 endpoints is 50 ps, hence the margin.
 repair_design
 # The VT swap move crashes this OpenROAD in RepairSetup::setupMoveSequence on the database after the tree
 # (signal 11 before the first iteration, also with placement parasitics), so it is left out here.
-repair_timing -setup -setup_margin 40 -skip_vt_swap -verbose
+repair_timing -setup -setup_margin 50 -skip_vt_swap -verbose
 # The hold buffers are barred with the other *xp* cells. Freed here, each does the work of two or three
 # BUFx2, which took about two buffers a failing endpoint without them (run 07).
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -23,20 +23,20 @@ $(flow_build)/scan/stitched.odb: $(flow_stamps)/scan_stitch
 
 $(flow_build)/scan/chains.txt: $(flow_build)/scan/stitched.odb
 
-$(flow_stamps)/cts: $(flow_build)/scan/stitched.odb flow/cts.tcl constraints/full_rate.sdc FORCE
+$(flow_stamps)/cts: $(flow_build)/scan/stitched.odb flow/cts.tcl $(timing_inputs) FORCE
 	$(call stamp,cat $(filter-out FORCE,$^))
 
 $(flow_build)/cts/cts.odb: $(flow_stamps)/cts
 	$(call run_stage,cts)
 
 # global route with repair on its parasitics, then detailed route, fill, final database, DEF and netlist
-$(flow_stamps)/route: $(flow_build)/cts/cts.odb flow/route.tcl constraints/full_rate.sdc FORCE
+$(flow_stamps)/route: $(flow_build)/cts/cts.odb flow/route.tcl $(timing_inputs) FORCE
 	$(call stamp,cat $(filter-out FORCE,$^))
 
 $(flow_build)/route/global.odb: $(flow_stamps)/route
 	$(call run_stage,route)
 
-$(flow_stamps)/detail_route: $(flow_build)/route/global.odb flow/detail_route.tcl FORCE
+$(flow_stamps)/detail_route: $(flow_build)/route/global.odb flow/detail_route.tcl $(timing_inputs) FORCE
 	$(call stamp,cat $(filter-out FORCE,$^))
 
 $(flow_build)/final/final.odb: $(flow_stamps)/detail_route

@@ -7,7 +7,7 @@ flow_reports := $(flow_build)/reports
 flow_stamps := $(flow_build)/stamps
 
 rtl_files := $(sort $(wildcard rtl/*.sv))
-timing_inputs := flow/libraries.tcl constraints/full_rate.sdc
+timing_inputs := flow/libraries.tcl flow/wire_rc.tcl constraints/full_rate.sdc
 
 # The platform sets its own DONT_USE_CELLS, so the whole list goes on the command line. DFFHQx4 has no scan twin,
 # and barring it makes every flop a DFFHQN for the swap to SDFH.
