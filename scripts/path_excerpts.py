@@ -1,58 +1,136 @@
 #!/usr/bin/env python3
 """Write the worst setup and hold path of each mode and corner of a sign-off run as an excerpt in reST.
 
-usage: scripts/path_excerpts.py TIMING_FOLDER OUTPUT TITLE
-TIMING_FOLDER is the sign-off's timing/ folder (MODE/CORNER/setup.rpt and hold.rpt). A missing report or a
-report without a slack line is an error.
+usage: scripts/path_excerpts.py [--full] [--corners SS,FF] [--source TEXT] TIMING_FOLDER OUTPUT TITLE
+TIMING_FOLDER is the sign-off's timing/ folder (MODE/CORNER/setup.rpt, hold.rpt and sta.tsv). By default only
+the end points, times and slack of each worst path are kept. With --full the whole path is kept, clock tree
+included, and the ten endpoints with the least slack of each check follow it. A missing report or a report
+without a slack line is an error, and so is a worst path that disagrees with the worst slack in sta.tsv.
 """
+import argparse
 import pathlib
-import sys
+import textwrap
+
+CHECKS = {"setup": "max", "hold": "min"}
 
 
-def worst_path(report):
-    """The path with the least slack of a report, cut to its end points, times and slack."""
+def read_paths(report):
+    """Every path of a report, as its lines from the start point to the slack line, with its slack."""
     paths, current = [], None
     for line in report.read_text().splitlines():
         if line.startswith("Startpoint:"):
-            current = {"lines": [line], "slack": None}
+            current = {"lines": [], "slack": None}
             paths.append(current)
-        elif current is None:
+        if current is None or current["slack"] is not None:
             continue
-        elif line.startswith(("Endpoint:", "Path Group:", "Path Type:")):
-            current["lines"].append(line)
-        elif line.strip().endswith(("data arrival time", "data required time")):
-            if line.strip() not in [k.strip() for k in current["lines"]]:
-                current["lines"].append(line)
-        elif line.strip().endswith(("slack (MET)", "slack (VIOLATED)")):
-            current["lines"].append(line)
+        current["lines"].append(line.rstrip())
+        if line.strip().endswith(("slack (MET)", "slack (VIOLATED)")):
             current["slack"] = float(line.split()[0])
     paths = [p for p in paths if p["slack"] is not None]
     if not paths:
         raise SystemExit(f"{report}: no slack line")
-    return min(paths, key=lambda p: p["slack"])["lines"]
+    return paths
+
+
+def summary(lines):
+    """A path cut to its end points, times and slack."""
+    kept = []
+    for line in lines:
+        text = line.strip()
+        if line.startswith(("Startpoint:", "Endpoint:", "Path Group:", "Path Type:")):
+            kept.append(line)
+        elif text.endswith(("data arrival time", "data required time")):
+            if text not in [k.strip() for k in kept]:
+                kept.append(line)
+        elif text.endswith(("slack (MET)", "slack (VIOLATED)")):
+            kept.append(line)
+    return kept
+
+
+def endpoints(facts, side):
+    """The worst slack and the endpoints of one side of the check, least slack first."""
+    worst, found = None, []
+    for line in facts.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "worst" and fields[1] == side:
+            worst = float(fields[2])
+        elif fields[0] == "slack" and fields[1] == side:
+            found.append((float(fields[4]), fields[2], fields[5], fields[6]))
+    if worst is None or not found:
+        raise SystemExit(f"{facts}: no {side} slack")
+    return worst, sorted(found)
+
+
+def literal(text):
+    return f"``{text}``"
+
+
+def endpoint_table(rows):
+    header = ("Slack (ns)", "Check", "Endpoint", "Startpoint")
+    cells = [(f"{slack:.4f}", role, literal(end), literal(start)) for slack, role, end, start in rows]
+    widths = [max(len(row[i]) for row in cells + [header]) for i in range(4)]
+    rule = "  ".join("=" * w for w in widths)
+    line = lambda row: "  ".join(cell.ljust(w) for cell, w in zip(row, widths)).rstrip()
+    return [rule, line(header), rule] + [line(row) for row in cells] + [rule]
+
+
+def section(corner, check, full):
+    report = corner / f"{check}.rpt"
+    if not report.exists():
+        raise SystemExit(f"{report}: missing")
+    worst_path = min(read_paths(report), key=lambda p: p["slack"])
+    if not full:
+        return [".. code-block:: text", ""] + ["   " + line for line in summary(worst_path["lines"])] + [""]
+
+    # the report keeps five paths a group, so its worst path must also be the worst of the whole timer
+    worst, ends = endpoints(corner / "sta.tsv", CHECKS[check])
+    if abs(worst - worst_path["slack"]) > 0.0001:
+        raise SystemExit(f"{report}: worst slack {worst_path['slack']} but sta.tsv has {worst}")
+    text = [".. code-block:: text", ""]
+    text += ["   " + line if line else "" for line in worst_path["lines"]]
+    text += ["", f"The ten endpoints with the least {check} slack:", ""]
+    text += endpoint_table(ends[:10]) + [""]
+    return text
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit(__doc__)
-    folder, output, title = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]), sys.argv[3]
-    modes = sorted(p for p in folder.iterdir() if p.is_dir())
+    parser = argparse.ArgumentParser(usage=__doc__.splitlines()[2].removeprefix("usage: "))
+    parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("output", type=pathlib.Path)
+    parser.add_argument("title")
+    parser.add_argument("--full", action="store_true")
+    parser.add_argument("--corners", help="comma-separated corners, all by default")
+    parser.add_argument("--source", help="a paragraph on the run and data, placed under the title")
+    options = parser.parse_args()
+
+    modes = sorted(p for p in options.folder.iterdir() if p.is_dir()) if options.folder.is_dir() else []
     if not modes:
-        raise SystemExit(f"{folder}: no mode folders")
-    text = [title, "=" * len(title), "",
-            "Generated by scripts/path_excerpts.py from the sign-off's timing reports: the path with the least",
-            "slack of each report. Times in ns.", ""]
+        raise SystemExit(f"{options.folder}: no mode folders")
+    wanted = options.corners.split(",") if options.corners else None
+
+    text = [options.title, "=" * len(options.title), ""]
+    if options.full:
+        text += ["Generated by scripts/path_excerpts.py --full from the sign-off's timing reports: the path with the",
+                 "least slack of each report, with its clock paths, and the ten worst endpoints of each check. Times",
+                 "and slews in ns, loads in fF.", ""]
+    else:
+        text += ["Generated by scripts/path_excerpts.py from the sign-off's timing reports: the path with the least",
+                 "slack of each report. Times in ns.", ""]
+    if options.source:
+        text += textwrap.wrap(options.source, 110) + [""]
+
     for mode in modes:
-        for corner in sorted(p for p in mode.iterdir() if p.is_dir()):
-            for check in ("setup", "hold"):
-                report = corner / f"{check}.rpt"
-                if not report.exists():
-                    raise SystemExit(f"{report}: missing")
+        corners = sorted(p for p in mode.iterdir() if p.is_dir())
+        if wanted:
+            corners = [mode / name for name in wanted]
+        for corner in corners:
+            if not corner.is_dir():
+                raise SystemExit(f"{corner}: missing")
+            for check in CHECKS:
                 heading = f"{mode.name}, {corner.name}, {check}"
-                text += [heading, "-" * len(heading), "", ".. code-block:: text", ""]
-                text += ["   " + line for line in worst_path(report)]
-                text.append("")
-    output.write_text("\n".join(text))
+                text += [heading, "-" * len(heading), ""]
+                text += section(corner, check, options.full)
+    options.output.write_text("\n".join(text))
 
 
 if __name__ == "__main__":
