@@ -123,7 +123,7 @@ otherwise. Bench runs are named by their +test argument.
    * - DR-22
      - The crossing from system_reset_hi (ck_hi) into u_system_reset_sync (ck_core) has its bound and hold exception in the full_rate and low_rate constraints but not in scan_shift, where ck_hi and scan_ck_core are both defined. There it is timed as a synchronous transfer at the closest pair of edges (133 ps for setup), and hold repair pads it against the insertion of the ck_core tree.
      - medium
-     - Open. scan_shift gets the same set_max_delay and set_false_path -hold pair as the other crossings of the switch.
+     - Fixed. scan_shift has the same set_max_delay and set_false_path -hold pair as the other crossings of the switch.
      - sign-off timing in scan_shift at SS and FF (not yet run with this change)
    * - DR-23
      - hresetn is synchronized separately on the ck_hi and ck_lo sides of the switch. An hresetn that overlaps only the start of a core reset, by less than a clock period, can be taken by the ck_lo side alone. enable_lo is then held low to the end of the core reset while the ck_hi side keeps its grant, so ck_core stops and the ck_core side sees a reset of two to four cycles instead of the specified length.
@@ -138,7 +138,7 @@ otherwise. Bench runs are named by their +test argument.
    * - DR-25
      - In scan capture the first stage of u_system_reset_sync loads system_reset_hi, a ck_hi register on no chain, so it captures an unknown in every pattern. The reset synchronizers avoid this with their test bypass.
      - low
-     - Open. The cell is listed for masking in the test patterns.
+     - Open. The Test section lists the cell for masking in the test patterns, which are not generated here.
      - scan capture patterns (not yet generated)
    * - DR-26
      - The coverage named for DR-17 does not pass. bench resets fails for seeds 1, 3 and 6, because the reset in step 2 towards full rate finds both channels in self-refresh and the reset in step 5 towards full rate finds neither, so the cases with one channel in self-refresh are missed. The rate-switch simulation still expects full rate and PREA first after its core reset and leaves the checker's new inputs (hresetn, rate_lo, pending_low_set) open, with 8 errors. The step cases are in bench resets, not bench rate.

@@ -624,3 +624,13 @@ With test_mode at 1, scan_clk clocks every register of both domains except
 the clock switch's select registers, and every clock gate is open. Scan
 chains are inserted after synthesis, 16 of them, none of which mixes
 ck_core and hclk registers.
+
+During scan shift, test_mode and scan_en are held at 1, and both resets
+(core_rst_n and hresetn) are held inactive at 1, from before the first
+scan_clk edge until after the last. Test mode bypasses the reset
+synchronizers, so a reset asserted during shift would clear registers
+directly and corrupt the chains. With scan_en at 1 every scan register loads
+from its chain input, so the functional and AHB inputs, and the values
+crossing between hclk and ck_core registers, are not captured during shift.
+In capture, the first stage of u_system_reset_sync loads a ck_hi register
+that is on no chain, so test patterns must mask it (review finding DR-25).

@@ -5,8 +5,14 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int MAX_LENGTH = 4096;
   localparam int CHECKED_BITS = 200;
+  localparam int CROSSING_GROUPS = 3;
 
   logic scan_clk = 1'b0;
+  logic test_mode = 1'b1;
+  logic scan_en = 1'b1;
+  logic core_rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic shifting = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -18,11 +24,15 @@ module scan_shift_tb;
   int cycles;
   int failed;
   int expected;
+  int pin_errors;
+  int select_errors;
+  int select_checks;
+  int crossing_registers [CROSSING_GROUPS];
 
   pinyon_sched dut (
     .ck_hi(1'b0),
     .ck_lo(1'b0),
-    .core_rst_n(1'b1),
+    .core_rst_n(core_rst_n),
     .req0_valid(1'b0),
     .req0_ready(),
     .req0_data('0),
@@ -56,7 +66,7 @@ module scan_shift_tb;
     .phy_rate_lo(),
     .slice_rate_lo(),
     .hclk(1'b0),
-    .hresetn(1'b1),
+    .hresetn(hresetn),
     .hsel(1'b0),
     .haddr('0),
     .htrans('0),
@@ -68,8 +78,8 @@ module scan_shift_tb;
     .hresp(),
     .hrdata(),
     .scan_clk(scan_clk),
-    .test_mode(1'b1),
-    .scan_en(1'b1),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -90,11 +100,25 @@ module scan_shift_tb;
 
   always #5 scan_clk = ~scan_clk;
 
+  // The tester holds test_mode, scan_en and both resets at 1 for the whole shift. The scan_shift
+  // constraints rest on this: they set the same values by case analysis and drop the hold checks on
+  // functional D inputs at the hclk and ck_core crossings.
+  always @(posedge scan_clk) begin
+    if (shifting && {test_mode, scan_en, core_rst_n, hresetn} !== 4'b1111) begin
+      if (pin_errors < 5) begin
+        $display("edge %0d: test_mode %b, scan_en %b, core_rst_n %b, hresetn %b during shift", cycles, test_mode,
+          scan_en, core_rst_n, hresetn);
+      end
+      pin_errors++;
+    end
+  end
+
   // A random bit enters every chain before each rising edge. After the n-th edge, scan_out shows the bit
   // that entered before edge n - length + 1, inverted once for every register, since SDFH has only QN.
   initial begin
     cycles = 0;
     @(negedge scan_clk);
+    shifting = 1'b1;
     for (int k = 0; k < CHAINS; k++) begin
       history[k][1] = 1'($urandom);
       scan_in[k] = history[k][1];
@@ -118,6 +142,8 @@ module scan_shift_tb;
       end
     end
 
+    shifting = 1'b0;
+
     failed = 0;
     for (int k = 0; k < CHAINS; k++) begin
       $display("chain %0d: %0d registers, %0d bits checked, %0d errors", k, length[k], checked[k], errors[k]);
@@ -125,8 +151,25 @@ module scan_shift_tb;
         failed++;
       end
     end
+    $display("scan registers: %0d clock edges checked, %0d with SE low", select_checks, select_errors);
+    $display("crossing captures checked: %0d into ck_core synchronizers, %0d held into ck_core, %0d into hclk synchronizers",
+      crossing_registers[0], crossing_registers[1], crossing_registers[2]);
+    if (pin_errors != 0) begin
+      $display("FAIL: test pins or resets left their shift values at %0d edges", pin_errors);
+      failed++;
+    end
+    if (select_errors != 0) begin
+      $display("FAIL: %0d scan register edges took the functional D input", select_errors);
+      failed++;
+    end
+    for (int g = 0; g < CROSSING_GROUPS; g++) begin
+      if (crossing_registers[g] == 0) begin
+        $display("FAIL: no register of crossing group %0d was found", g);
+        failed++;
+      end
+    end
     if (failed != 0) begin
-      $display("FAIL: %0d of %0d chains", failed, CHAINS);
+      $display("FAIL: %0d of %0d chains or shift checks", failed, CHAINS);
       $fatal(1, "scan shift failed");
     end
     $display("PASS: %0d chains shifted", CHAINS);
@@ -134,3 +177,64 @@ module scan_shift_tb;
   end
 
 endmodule
+
+module scan_select_check (
+  input logic CLK,
+  input logic SE
+);
+
+  int group;
+
+  // crossing captures whose hold checks the scan_shift constraints leave out
+  function automatic int crossing_group(string name);
+    string into_core_sync [2] = '{"u_go_request_sync.first_stage", "u_load_ack_sync.first_stage"};
+    string into_core_held [2] = '{"u_config_sync.go_target_lo", "u_config_sync.cfg0["};
+    string into_ahb_sync [3] = '{"u_go_ack_sync.first_stage", "u_load_request_sync.first_stage",
+      "u_status_sync.first_stage"};
+    foreach (into_core_sync[k]) if (contains(name, into_core_sync[k])) return 0;
+    foreach (into_core_held[k]) if (contains(name, into_core_held[k])) return 1;
+    foreach (into_ahb_sync[k]) if (contains(name, into_ahb_sync[k])) return 2;
+    return -1;
+  endfunction
+
+  function automatic bit contains(string name, string part);
+    for (int k = 0; k + part.len() <= name.len(); k++) begin
+      if (name.substr(k, k + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  initial begin
+    group = crossing_group($sformatf("%m"));
+    if (group >= 0) begin
+      scan_shift_tb.crossing_registers[group]++;
+    end
+  end
+
+  // with SE high the register takes SI, so its functional D input is never captured
+  always @(posedge CLK) begin
+    if (scan_shift_tb.shifting) begin
+      scan_shift_tb.select_checks++;
+      if (SE !== 1'b1) begin
+        if (scan_shift_tb.select_errors < 5) begin
+          $display("%m: SE %b at a clock edge during shift", SE);
+        end
+        scan_shift_tb.select_errors++;
+      end
+    end
+  end
+
+endmodule
+
+bind SDFHx1_ASAP7_75t_L scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx1_ASAP7_75t_R scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx1_ASAP7_75t_SL scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx2_ASAP7_75t_L scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx2_ASAP7_75t_R scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx2_ASAP7_75t_SL scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx3_ASAP7_75t_L scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx3_ASAP7_75t_R scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx3_ASAP7_75t_SL scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx4_ASAP7_75t_L scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx4_ASAP7_75t_R scan_select_check u_select_check (.CLK(CLK), .SE(SE));
+bind SDFHx4_ASAP7_75t_SL scan_select_check u_select_check (.CLK(CLK), .SE(SE));
