@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/pinyon_sched.toml
 
 include mk/flow.mk
 include mk/backend.mk
+include mk/proofs.mk
 
 .PHONY: ci model model-test bench early signoff
 

@@ -93,7 +93,7 @@ otherwise. Bench runs are named by their +test argument.
    * - DR-16
      - Two requests to different rows of one bank have both waited past miss_age. Each raises the close request while the other's row is open, so the bank is closed again before either column command issues, for ever.
      - high
-     - An aged miss raises the close request only when no older row hit waits in the channel, so the older request's hit issues first (a write without its line is not counted as the miss). The Murphi selector model checks the stricter oldest-entry-of-bank form of the rule.
+     - An aged miss raises the close request only when no older row hit waits in the channel, so the older request's hit issues first (a write without its line is not counted as the miss). The Murphi selector model checks the same rule with the RTL's decision pipeline.
      - bench collisions (two aged misses); selector model counterexample
    * - DR-17
      - A core reset alone at low rate sends PREA at full rate to a DRAM that is still set for low rate and not in self-refresh. A core reset during a rate sequence forgets that the DRAM is in self-refresh.

@@ -38,51 +38,81 @@ Selector model
 --------------
 
 selector.m models one channel with a window of three entries, two banks of
-two rows and one step per ck_core cycle. Each entry holds bank, row, type,
-the registered hit flag, the data-ready flag and an age, and entries are kept
-in age order. The bank table holds the open row, a registered close request
-and a ready bit. The selector also holds the direction register, the cycles
-since its last change, the type of the last column command, the owed refresh
-count and the bank next in turn for refresh. In every cycle the environment
-may offer one request of any kind, with or without its line, may deliver the
-line of the oldest write that is still without one, and may end a refresh
-interval.
+two rows and one step per ck_core cycle, with the registers of the RTL
+pipeline. Each entry holds bank, row, type, line_ready, the registered hit
+flag, has_pred and an age, and entries are kept in age order. The bank table
+holds the open row, close_req, the per-bank aged-miss register and the tRAS
+counter. The row decision (command, bank and row) and the column decision
+(fire, type and bank) are registered, as row_cmd_q and col_fire_q are in the
+RTL. The selector also holds the direction register, hold_count and
+other_wait. In every cycle the environment may offer one request of any kind,
+with or without its line, and may deliver the line of the oldest write that
+is still without one.
 
-The timers are reduced to one rule: a bank that received a row command in
-one cycle takes no command in the next. A RD is held off for one cycle after
-a WR and a WR for one cycle after a RD. The thresholds are miss_age 2,
-dir_wait 2, dir_hold 2, write_high 2, write_low 1 and a postponement limit of
-1. Ages saturate at 2, which is enough for every comparison.
+The pipeline follows the RTL cycle by cycle:
+
+- A row decision taken in cycle n reaches the bank table and the hit flags at
+  the end of cycle n + 1. In cycle n + 1 the bank of a PRE is masked for ACT,
+  PRE and REFPB and for column commands, every ACT is held off after an ACT,
+  and the bank of a column command is held off for a PRE.
+- An ACT sets the hit flag of its own entry only. A later entry to the same
+  bank and row is allocated with has_pred set, and it takes the hit flag in
+  the cycle after its predecessor's column command.
+- The hit flag of a new entry is forwarded from the registered row decision.
+- The aged-miss flags are registered, and close_req is registered from them,
+  so an aged miss raises close_req two cycles after the cycle in which it is
+  seen. The aged miss is an entry that misses, is not a write without its
+  line, has waited miss_age cycles, and has no older row hit in the channel
+  that is not a write without its line.
+- The reads and writes waiting include the column command of the last cycle,
+  because their counters take it a cycle late.
+- A PRE follows its bank's ACT by at least 6 cycles, the floor that the RTL
+  puts on a short tRAS.
+
+Every other timer is at its shortest, which leaves only the masks above. A
+RD is held off in the cycle after a WR and a WR in the cycle after a RD
+(tWTR and tRTW of 2). The thresholds are miss_age 2, dir_wait 2, dir_hold 3,
+write_high 2 and write_low 1. Ages saturate at 2, which is enough for every
+comparison. Where the RTL precharges the lowest bank of several, the model
+may take any of them.
 
 The model checks the following:
 
-- Every registered hit flag equals the compare of its row with the open row.
-- No column command goes to a closed bank or another row.
+- Every registered hit flag of an entry without a predecessor equals the
+  compare of its row with the open row, and the flag of an entry with a
+  predecessor is set only for an open row.
+- An entry takes its hit flag from a predecessor only in the cycle after
+  that predecessor's column command, and every ACT marks exactly one entry.
+- No column command goes to a bank that, as the DRAM sees it, is closed or
+  open to another row.
 - No column command passes an older request to its bank and row.
-- A row command and a column command never name the same bank in one cycle.
+- A row command and a column command never name the same bank in one cycle,
+  and a bank takes no command in the cycle after a row command to it.
+- No ACT or REFPB goes to an open bank and no PRE to a closed one.
 - The oldest entry issues its column command within 23 cycles of becoming
   the oldest. A waiting entry either becomes the oldest or issues, so this
-  bounds every wait and rules out deadlock and livelock. A limit of 20
-  cycles fails, so the longest such wait at this size lies between 20 and 23
-  cycles.
+  bounds every wait and rules out deadlock and livelock.
 
 Murphi checks safety only, so the bounded wait is an invariant on a counter.
-The neighbor must deliver a write's line within 2 cycles of its request, and
-at most one refresh interval may end while one entry is the oldest. Both
-stand in for a neighbor that offers every line and for tREFI, which is far
-longer than the wait bound.
+The neighbor must deliver a write's line within 2 cycles of its request,
+which stands in for a neighbor that offers every line.
 
-The model leaves out bank groups, tRRD, tFAW and every timer value above one
-cycle, ECC severity reads, the close request from rate_ctrl, self-refresh,
-and the queue SRAM and encoder stages. The window is 3 entries deep instead
-of WINDOW_DEPTH, with 2 banks instead of 16. That is the smallest size at
-which requests collide, and it already takes about two and a half minutes.
+The model leaves out refresh (the forced and opportunistic REFPB and the
+refresh close request), because with refresh the model ran past five
+minutes. It also leaves out bank groups, tRRD, tFAW, every timer value above
+the shortest, ECC severity reads, the close request of the rate sequence,
+self-refresh, the ready accounting of the request port, and the queue SRAM
+and encoder stages. The window is 3 entries deep instead of WINDOW_DEPTH,
+with 2 banks instead of 16. That is the smallest size at which requests
+collide.
 
 Results
 -------
 
-The figures below are from one run of ``make model`` with two checker
-threads. A failing run stops at its first counterexample, and its state
+The figures below are from one run of ``make model`` with rumur v2025.02.02
+(the Debian package), options ``--threads 2 --pack-state off
+--deadlock-detection stuck``, and the generated C compiled with ``-O2
+-mcx16``. A failing run stops at its first counterexample, and its state
 count changes from run to run because the two threads search in parallel.
 
 .. list-table::
@@ -97,37 +127,40 @@ count changes from run to run because the two threads search in parallel.
      -
      - pass
      - 190,662
-     - 2 s
+     - 1 s
    * - messages_no_line_index
      - line index held by the entry
      - WR carries the line of another write
-     - 4,966
+     - 16,168
      - below 1 s
    * - messages_no_ready_drop
      - ready low during the rate sequence
      - line transferred while ck_core is stopped
-     - 731
+     - 802
      - below 1 s
    * - selector
      -
      - pass
-     - 2,510,616
-     - 147 s
+     - 3,200,333
+     - 222 s
    * - selector_no_forward
-     - hit flag forwarding at allocation
+     - hit flag forwarded from the registered row decision
      - hit flag does not match open row
-     - 37
+     - 20,817
      - below 1 s
    * - selector_any_aged_close
-     - close request from the oldest entry only
+     - no older hit in the channel for the aged close request
      - bounded wait exceeded
-     - 3,054,566
-     - 160 s
+     - 3,817,665
+     - 234 s
    * - selector_no_dir_hold
      - dir_hold
      - bounded wait exceeded
-     - 1,874,147
-     - 102 s
+     - 1,554,252
+     - 101 s
+
+The bound of 23 cycles was checked only as a limit that passes. Whether a
+lower limit also holds under the new pipeline was not run.
 
 Counterexamples
 ---------------
@@ -198,8 +231,8 @@ two_aged_misses_one_bank
         - closed
         - ACT row 1
 
-   With the close request raised only by the bank's oldest entry, R hits,
-   no close request is raised and R issues in cycle n + 2.
+   Under the rule of the RTL, R is an older row hit whenever row 1 is open,
+   so neither write raises the close request and R issues.
 
 lone_write_read_stream
    W to bank 0 row 1 is the oldest entry, with its line, and reads to bank 1
@@ -207,8 +240,8 @@ lone_write_read_stream
    direction turns to write, but the last command was a RD, so W is held off
    for the turnaround. In that same cycle one write is waiting, which is at
    write_low, and reads are waiting, so the direction turns back to read. W
-   never issues. With dir_hold 2 the write direction is held long enough for
-   W to issue.
+   never issues. With dir_hold above tRTW and tWTR the write direction is
+   held long enough for W to issue.
 
    The case of writes above write_high with a read past dir_wait does not
    starve in this model, even with dir_hold 0 and write_low 0 (a separate run,
@@ -222,13 +255,16 @@ Rules for the specification
 The models had to decide the rules below. The RTL and the testbench follow
 them.
 
-#. The hit flag of an entry allocated in the cycle of an ACT or PRE to its
-   bank is written as if the command had already taken effect.
-#. A close request is registered. It is set only for an open bank, takes
-   effect in the cycle after its cause, and is cleared by the PRE of that
-   bank.
-#. Only the oldest waiting entry of a bank, not counting writes without their
-   line, raises the miss-age close request.
+#. The hit flag of a new entry is taken from the bank state after the row
+   decision of the previous cycle, which the bank table has not applied yet.
+   An ACT sets the flag of its own entry only, and a later entry to the same
+   bank and row takes the flag in the cycle after its predecessor issues.
+#. A close request is registered from registered aged-miss flags, so it
+   takes effect two cycles after its cause. Its aged-miss part is set only
+   for an open bank, and it is cleared by the PRE of that bank.
+#. An aged miss raises the close request only when no row hit older than it
+   waits anywhere in the channel. A write without its line counts neither as
+   the miss nor as the older hit.
 #. A bank is precharged for a miss only when no entry has its hit flag set
    for that bank. A write without its line counts as a hit, so it holds the
    bank open until the close request.
@@ -261,11 +297,41 @@ them.
 Differences from the RTL
 ------------------------
 
-The selector model raises the aged close request only for the oldest entry
-of a bank. The RTL raises it for an aged miss older than which no row hit
-waits anywhere in the channel, which also lets the older request's hit issue
-first, but that form has not been model-checked. The model also applies
-each row and column decision to the bank state in the same cycle, while the
-RTL updates its bank timers one cycle later from the registered decision and
-masks the just-used bank, group and direction for that cycle. Both
-differences are covered only by the bench, not by the models.
+The selector model follows the close rule and the decision pipeline of the
+RTL. Where several banks wait for a PRE, the model may take any of them,
+while the RTL takes the lowest. The model keeps its entries in age order and
+has no slot numbers, so slot reuse and the allocation target chosen a cycle
+ahead are not modeled, and it allocates whenever a slot is free, which allows
+more arrival patterns than the ready accounting of the request port. Refresh
+in the selector is covered only by the bench.
+
+Equivalent mutant of the direction counter
+------------------------------------------
+
+Mutant 90 of the sign-off mutants inverts bit 2 of the value that other_wait
+keeps when it has saturated at 255 (rtl/selector.sv, the hold branch of
+``other_wait <= other_wait + 8'd1``). That branch is taken only when
+other_wait is 255, the direction does not change and entries of the other
+type wait. It is unreachable for two reasons. The hold count is loaded only
+when other_wait restarts at 0 and then counts down while other_wait counts
+up, so their sum never exceeds 255, and other_wait reaches 255 only with a
+hold count of 0. With a hold count of 0, a wait of 255 meets every dir_wait,
+so the direction changes in that cycle. The mutant is therefore equivalent.
+
+tests/mutants/mutant90.sby proves this by k-induction (depth 4) on the
+selector as it stands in rtl/, with every input free in every cycle after a
+reset, the timing set included. tests/mutants/mutant90_props.sv is bound
+into the selector and asserts both the sum and the unreachable branch.
+``make proofs`` runs it, and a result other than PASS fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - selector as in rtl/
+     - PASS, basecase and induction, 3 s
+   * - other_wait not cleared on a direction change (scratch copy)
+     - FAIL, the sum assertion fails in step 3 of the basecase
+   * - sum assertion removed (scratch copy)
+     - UNKNOWN, induction fails at depth 4

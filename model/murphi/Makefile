@@ -37,10 +37,10 @@ $(BUILD)/selector_no_forward.m: selector.m | $(BUILD)
 	sed 's/^  FORWARD_HIT : true;/  FORWARD_HIT : false;/' $< > $@
 
 $(BUILD)/selector_any_aged_close.m: selector.m | $(BUILD)
-	sed 's/^  OLDEST_CLOSE : true;/  OLDEST_CLOSE : false;/' $< > $@
+	sed 's/^  OLDER_HIT_CLOSE : true;/  OLDER_HIT_CLOSE : false;/' $< > $@
 
 $(BUILD)/selector_no_dir_hold.m: selector.m | $(BUILD)
-	sed 's/^  DIR_HOLD : 2;/  DIR_HOLD : 0;/' $< > $@
+	sed 's/^  DIR_HOLD : 3;/  DIR_HOLD : 0;/' $< > $@
 
 $(BUILD)/%.m: %.m | $(BUILD)
 	cp $< $@

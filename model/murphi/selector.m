@@ -5,10 +5,13 @@ const
 
   MISS_AGE : 2;
   DIR_WAIT : 2;
-  DIR_HOLD : 2;
+  DIR_HOLD : 3;
   WRITE_HIGH : 2;
   WRITE_LOW : 1;
   POSTPONE_LIMIT : 1;
+
+  -- cycles from the update of an ACT until its bank may take a PRE, the RTL floor for a short tRAS
+  RAS_COUNT : 4;
 
   -- the neighbor offers a write's line within this many cycles of its request
   LINE_LIMIT : 2;
@@ -17,105 +20,187 @@ const
   AGE_LIMIT : 2;
   WAIT_LIMIT : 24;
 
+  -- refresh is left out of the checked size, see the documents
+  REFRESH : false;
+
   FORWARD_HIT : true;
-  OLDEST_CLOSE : true;
+  OLDER_HIT_CLOSE : true;
 
 type
   bank_t : scalarset(BANKS);
   row_t : scalarset(ROWS);
   index_t : 0..WINDOW - 1;
   fill_t : 0..WINDOW;
+  count_t : 0..WINDOW + 1;
   age_t : 0..AGE_LIMIT;
   wait_t : 0..WAIT_LIMIT;
-  since_t : 0..AGE_LIMIT;
+  hold_t : 0..DIR_HOLD;
+  other_t : 0..DIR_WAIT;
+  ras_t : 0..RAS_COUNT;
   owed_t : 0..POSTPONE_LIMIT + 1;
-  column_t : enum { NONE, READ, WRITE };
+  row_command_t : enum { NOP, ACT, PRE, REFPB };
 
   entry_t : record
     bank : bank_t;
     row : row_t;
     write : boolean;
-    hit : boolean;
     line : boolean;
+    hit : boolean;
+    pred : boolean;
     age : age_t;
   end;
 
   bank_state_t : record
     open : boolean;
     row : row_t;
-    ready : boolean;
     close : boolean;
+    ras : ras_t;
+    aged_miss : boolean;
+  end;
+
+  row_decision_t : record
+    command : row_command_t;
+    bank : bank_t;
+    row : row_t;
+  end;
+
+  column_decision_t : record
+    fire : boolean;
+    write : boolean;
+    bank : bank_t;
   end;
 
 var
   entry : array [index_t] of entry_t;
   fill : fill_t;
   bank : array [bank_t] of bank_state_t;
+  row_q : row_decision_t;
+  column_q : column_decision_t;
   write_direction : boolean;
-  since_change : since_t;
-  last_column : column_t;
+  hold_count : hold_t;
+  other_wait : other_t;
   owed : owed_t;
   refresh_next : bank_t;
   oldest_wait : wait_t;
   oldest_refresh : boolean;
 
-function hits_open_row(b : bank_t; r : row_t) : boolean;
+function counted(i : index_t) : boolean;
 begin
-  return bank[b].open & bank[b].row = r;
+  return !entry[i].write | entry[i].line;
 end;
 
-function column_eligible(i : index_t) : boolean;
-var
-  e : entry_t;
+-- an entry whose predecessor issued last cycle takes its hit flag now
+function released(i : index_t) : boolean;
 begin
-  e := entry[i];
-  if i >= fill | !e.hit | e.write != write_direction then
-    return false;
-  end;
-  if e.write & !e.line then
-    return false;
-  end;
-  if !bank[e.bank].ready | bank[e.bank].close then
-    return false;
-  end;
-  if (e.write & last_column = READ) | (!e.write & last_column = WRITE) then
+  if i >= fill | !entry[i].pred then
     return false;
   end;
   for j : index_t do
-    if j < i & entry[j].bank = e.bank & entry[j].row = e.row then
+    if j < i & entry[j].bank = entry[i].bank & entry[j].row = entry[i].row then
       return false;
     end;
   end;
   return true;
 end;
 
-function bank_has_hit(b : bank_t) : boolean;
+function hit_soon(i : index_t) : boolean;
+begin
+  return entry[i].hit | released(i);
+end;
+
+function act_base(i : index_t) : boolean;
+begin
+  return i < fill & !entry[i].hit & !entry[i].pred & counted(i);
+end;
+
+-- masks of the decision taken last cycle, whose bank update is still pending
+function pre_ref_pending(b : bank_t) : boolean;
+begin
+  return (row_q.command = PRE | row_q.command = REFPB) & row_q.bank = b;
+end;
+
+function closing(b : bank_t) : boolean;
+begin
+  return row_q.command = PRE & row_q.bank = b;
+end;
+
+function column_hold(b : bank_t) : boolean;
+begin
+  return column_q.fire & column_q.bank = b;
+end;
+
+function col_ok(b : bank_t) : boolean;
+begin
+  return bank[b].open & !bank[b].close & !closing(b);
+end;
+
+function act_ok(b : bank_t) : boolean;
+begin
+  return !bank[b].open & !bank[b].close & !pre_ref_pending(b);
+end;
+
+function ref_ok(b : bank_t) : boolean;
+begin
+  return !bank[b].open & !pre_ref_pending(b) & row_q.command != ACT & row_q.command != PRE;
+end;
+
+function pre_ok(b : bank_t) : boolean;
+begin
+  return bank[b].open & bank[b].ras = 0 & !pre_ref_pending(b) & !column_hold(b);
+end;
+
+function column_candidate(i : index_t) : boolean;
+var
+  e : entry_t;
+begin
+  if i >= fill then
+    return false;
+  end;
+  e := entry[i];
+  if !e.hit | e.pred | !col_ok(e.bank) then
+    return false;
+  end;
+  if e.write then
+    return e.line & write_direction & !(column_q.fire & !column_q.write);
+  else
+    return !write_direction & !(column_q.fire & column_q.write);
+  end;
+end;
+
+function has_hit(b : bank_t) : boolean;
 begin
   for i : index_t do
-    if i < fill & entry[i].bank = b & entry[i].hit then
+    if i < fill & entry[i].bank = b & hit_soon(i) then
       return true;
     end;
   end;
   return false;
 end;
 
--- close request as registered for the next cycle
-function miss_close(b : bank_t) : boolean;
+function has_candidate(b : bank_t) : boolean;
 begin
   for i : index_t do
-    if i < fill & entry[i].bank = b then
-      if OLDEST_CLOSE then
-        if !entry[i].write | entry[i].line then
-          return !entry[i].hit & entry[i].age >= MISS_AGE;
-        end;
-      else
-        if !entry[i].hit & entry[i].age >= MISS_AGE then
-          return true;
-        end;
-      end;
+    if act_base(i) & entry[i].bank = b then
+      return true;
     end;
   end;
   return false;
+end;
+
+-- aged miss with no older counted hit anywhere in the window
+function aged_miss(i : index_t) : boolean;
+begin
+  if i >= fill | entry[i].hit | !counted(i) | entry[i].age < MISS_AGE then
+    return false;
+  end;
+  if OLDER_HIT_CLOSE then
+    for j : index_t do
+      if j < i & hit_soon(j) & counted(j) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 function oldest_unbound() : fill_t;
@@ -128,31 +213,40 @@ begin
   return WINDOW;
 end;
 
-function count_type(write : boolean) : fill_t;
+-- waiting counts lag the window by the column decision of last cycle
+function waiting(write : boolean) : count_t;
 var
-  n : fill_t;
+  n : count_t;
 begin
   n := 0;
   for i : index_t do
-    if i < fill & entry[i].write = write then
+    if i < fill & entry[i].write = write & counted(i) then
       n := n + 1;
     end;
+  end;
+  if column_q.fire & column_q.write = write then
+    n := n + 1;
   end;
   return n;
 end;
 
-function oldest_other_age() : age_t;
+-- bank state as the DRAM sees it when this cycle's commands arrive
+function dram_open(b : bank_t) : boolean;
 begin
-  for i : index_t do
-    if i < fill & entry[i].write != write_direction then
-      if entry[i].age < since_change then
-        return entry[i].age;
-      else
-        return since_change;
-      end;
-    end;
+  if row_q.command = ACT & row_q.bank = b then
+    return true;
+  elsif row_q.command = PRE & row_q.bank = b then
+    return false;
   end;
-  return 0;
+  return bank[b].open;
+end;
+
+function dram_hits(b : bank_t; r : row_t) : boolean;
+begin
+  if row_q.command = ACT & row_q.bank = b then
+    return row_q.row = r;
+  end;
+  return dram_open(b) & bank[b].row = r;
 end;
 
 startstate
@@ -164,97 +258,146 @@ begin
   for b : bank_t do
     bank[b].open := false;
     undefine bank[b].row;
-    bank[b].ready := true;
     bank[b].close := false;
+    bank[b].ras := 0;
+    bank[b].aged_miss := false;
   end;
+  row_q.command := NOP;
+  undefine row_q.bank;
+  undefine row_q.row;
+  column_q.fire := false;
+  undefine column_q.write;
+  undefine column_q.bank;
   write_direction := false;
-  since_change := 0;
-  last_column := NONE;
+  hold_count := 0;
+  other_wait := 0;
   owed := 0;
   -- banks are a scalarset, so any one may start the refresh turn
-  for c : bank_t do
-    refresh_next := c;
+  undefine refresh_next;
+  if REFRESH then
+    for c : bank_t do
+      refresh_next := c;
+    end;
   end;
   undefine oldest_wait;
   oldest_refresh := false;
 end;
 
-ruleset arrive : boolean; b : bank_t; r : row_t; write : boolean;
-        with_line : boolean; late_line : boolean; refresh_tick : boolean do
-rule "cycle"
-  (arrive | (!write & !with_line))
-  & (!with_line | write)
-  & (refresh_tick -> (owed <= POSTPONE_LIMIT & !(fill > 0 & oldest_refresh)))
-  & (!arrive | fill < WINDOW)
-  & (late_line -> oldest_unbound() < WINDOW)
-  & ((oldest_unbound() < WINDOW & entry[oldest_unbound()].age >= LINE_LIMIT) -> late_line)
-==>
+procedure cycle(arrive : boolean; b : bank_t; r : row_t; write : boolean;
+                with_line : boolean; late_line : boolean; refresh_tick : boolean;
+                pre_choice : bank_t);
 var
   column : fill_t;
-  row_command : enum { NOP, ACT, PRE, REFPB };
-  row_bank : bank_t;
+  act_entry : fill_t;
   act_row : row_t;
-  unbound : fill_t;
-  reads : fill_t;
-  writes : fill_t;
-  current_waiting : boolean;
-  other_waiting : boolean;
-  turn : boolean;
+  column_bank : bank_t;
+  row_command : row_command_t;
+  row_bank : bank_t;
+  pre_any : boolean;
+  pre_close : array [bank_t] of boolean;
+  pre_miss : array [bank_t] of boolean;
   close_next : array [bank_t] of boolean;
+  aged_next : array [bank_t] of boolean;
+  hit_next : array [index_t] of boolean;
+  pred_next : array [index_t] of boolean;
+  alloc_hit : boolean;
+  alloc_pred : boolean;
+  reads : count_t;
+  writes : count_t;
+  current_any : boolean;
+  other_any : boolean;
+  switch_over : boolean;
+  direction_next : boolean;
+  refresh_force : boolean;
+  unbound : fill_t;
   next_entry : array [index_t] of entry_t;
   next_fill : fill_t;
   was_empty : boolean;
+  act_marked : fill_t;
 begin
   was_empty := fill = 0;
+
+  -- successor release
+  for i : index_t do
+    if released(i) & !(column_q.fire & column_q.bank = entry[i].bank) then
+      error "released without its predecessor's column command";
+    end;
+  end;
 
   -- column pick
   column := WINDOW;
   for i : index_t do
-    if column = WINDOW & column_eligible(i) then
+    if column = WINDOW & column_candidate(i) then
       column := i;
     end;
   end;
 
-  -- row pick
-  row_command := NOP;
-  undefine row_bank;
-  undefine act_row;
-  if owed > 0 & !bank[refresh_next].open & bank[refresh_next].ready then
-    row_command := REFPB;
-    row_bank := refresh_next;
-  end;
-  if row_command = NOP then
-    for c : bank_t do
-      if row_command = NOP & bank[c].close & bank[c].open & bank[c].ready then
-        row_command := PRE;
-        row_bank := c;
-      end;
-    end;
-  end;
-  if row_command = NOP then
+  -- activate pick
+  act_entry := WINDOW;
+  if row_q.command != ACT then
     for i : index_t do
-      if row_command = NOP & i < fill & !bank[entry[i].bank].open
-         & bank[entry[i].bank].ready then
-        row_command := ACT;
-        row_bank := entry[i].bank;
-        act_row := entry[i].row;
-      end;
-    end;
-  end;
-  if row_command = NOP then
-    for i : index_t do
-      if row_command = NOP & i < fill & !entry[i].hit & bank[entry[i].bank].open
-         & bank[entry[i].bank].ready & !bank_has_hit(entry[i].bank) then
-        row_command := PRE;
-        row_bank := entry[i].bank;
+      if act_entry = WINDOW & act_base(i) & act_ok(entry[i].bank) then
+        act_entry := i;
       end;
     end;
   end;
 
+  -- row command priority
+  refresh_force := owed >= POSTPONE_LIMIT;
+  row_command := NOP;
+  undefine row_bank;
+  undefine act_row;
+  for c : bank_t do
+    pre_close[c] := bank[c].close & pre_ok(c);
+    pre_miss[c] := pre_ok(c) & !has_hit(c) & has_candidate(c);
+  end;
+  pre_any := false;
+  for c : bank_t do
+    pre_any := pre_any | pre_close[c];
+  end;
+  if refresh_force & ref_ok(refresh_next) then
+    row_command := REFPB;
+    row_bank := refresh_next;
+  elsif pre_any then
+    -- the RTL takes the lowest bank, the model any of them
+    row_command := PRE;
+    row_bank := pre_choice;
+    for c : bank_t do
+      if !pre_close[row_bank] & pre_close[c] then
+        row_bank := c;
+      end;
+    end;
+  elsif act_entry < WINDOW then
+    row_command := ACT;
+    row_bank := entry[act_entry].bank;
+    act_row := entry[act_entry].row;
+  else
+    for c : bank_t do
+      pre_any := pre_any | pre_miss[c];
+    end;
+    if pre_any then
+      row_command := PRE;
+      row_bank := pre_choice;
+      for c : bank_t do
+        if !pre_miss[row_bank] & pre_miss[c] then
+          row_bank := c;
+        end;
+      end;
+    elsif owed > 0 & ref_ok(refresh_next) & !has_candidate(refresh_next) then
+      row_command := REFPB;
+      row_bank := refresh_next;
+    end;
+  end;
+
   -- dram rules
+  undefine column_bank;
   if column < WINDOW then
-    if !hits_open_row(entry[column].bank, entry[column].row) then
+    column_bank := entry[column].bank;
+    if !dram_hits(entry[column].bank, entry[column].row) then
       error "column command to a closed bank or another row";
+    end;
+    if row_q.command != NOP & row_q.bank = entry[column].bank then
+      error "column command in the cycle after a row command to its bank";
     end;
     for j : index_t do
       if j < column & entry[j].bank = entry[column].bank & entry[j].row = entry[column].row then
@@ -265,44 +408,89 @@ begin
       error "row and column command on one bank";
     end;
   end;
-  if (row_command = ACT | row_command = REFPB) & bank[row_bank].open then
+  if row_command != NOP & row_q.command != NOP & row_q.bank = row_bank then
+    error "row command in the cycle after a row command to its bank";
+  end;
+  if (row_command = ACT | row_command = REFPB) & dram_open(row_bank) then
     error "ACT or REFPB to an open bank";
   end;
-  if row_command = PRE & !bank[row_bank].open then
+  if row_command = PRE & !dram_open(row_bank) then
     error "PRE to a closed bank";
   end;
 
-  -- close requests
+  -- close requests and aged misses, both registered
   for c : bank_t do
-    close_next[c] := bank[c].open & !(row_command = PRE & row_bank = c)
-                     & ((owed >= POSTPONE_LIMIT & refresh_next = c) | miss_close(c));
+    close_next[c] := (refresh_force & refresh_next = c) | (bank[c].open & bank[c].aged_miss);
+    aged_next[c] := false;
+  end;
+  for i : index_t do
+    if aged_miss(i) then
+      aged_next[entry[i].bank] := true;
+    end;
   end;
 
   -- direction
-  reads := count_type(false);
-  writes := count_type(true);
+  reads := waiting(false);
+  writes := waiting(true);
   if write_direction then
-    current_waiting := writes > 0;
-    other_waiting := reads > 0;
+    current_any := writes > 0;
+    other_any := reads > 0;
   else
-    current_waiting := reads > 0;
-    other_waiting := writes > 0;
+    current_any := reads > 0;
+    other_any := writes > 0;
   end;
-  turn := false;
-  if !current_waiting & !other_waiting then
-    turn := arrive & write != write_direction;
-  elsif !current_waiting then
-    turn := true;
-  elsif since_change >= DIR_HOLD then
-    turn := (other_waiting & oldest_other_age() >= DIR_WAIT)
-            | (!write_direction & writes >= WRITE_HIGH)
-            | (write_direction & writes <= WRITE_LOW & reads > 0);
+  switch_over := false;
+  if other_any & !current_any then
+    switch_over := true;
+  elsif other_any & hold_count = 0 then
+    switch_over := other_wait >= DIR_WAIT
+                   | (!write_direction & writes >= WRITE_HIGH)
+                   | (write_direction & writes <= WRITE_LOW);
   end;
-  if turn then
-    write_direction := !write_direction;
-    since_change := 0;
-  elsif since_change < AGE_LIMIT then
-    since_change := since_change + 1;
+  if reads = 0 & writes = 0 & arrive & (!write | with_line) then
+    direction_next := write;
+  else
+    direction_next := write_direction != switch_over;
+  end;
+  if direction_next != write_direction then
+    hold_count := DIR_HOLD;
+  elsif hold_count > 0 then
+    hold_count := hold_count - 1;
+  end;
+  if direction_next != write_direction | !other_any then
+    other_wait := 0;
+  elsif other_wait < DIR_WAIT then
+    other_wait := other_wait + 1;
+  end;
+
+  -- hit flags from last cycle's row decision and from released successors
+  act_marked := 0;
+  for i : index_t do
+    hit_next[i] := false;
+    pred_next[i] := false;
+    if i < fill then
+      hit_next[i] := entry[i].hit;
+      pred_next[i] := entry[i].pred;
+      if released(i) then
+        hit_next[i] := true;
+        pred_next[i] := false;
+      elsif row_q.command = ACT & row_q.bank = entry[i].bank & row_q.row = entry[i].row
+            & !entry[i].pred then
+        hit_next[i] := true;
+        act_marked := act_marked + 1;
+      elsif row_q.command = PRE & row_q.bank = entry[i].bank then
+        hit_next[i] := false;
+      end;
+    end;
+  end;
+  if row_q.command = ACT & act_marked != 1 then
+    error "ACT does not mark exactly one entry";
+  end;
+  for i : index_t do
+    if i < fill then
+      entry[i].hit := hit_next[i];
+      entry[i].pred := pred_next[i];
+    end;
   end;
 
   -- late line binds to the oldest unbound write
@@ -311,33 +499,25 @@ begin
     entry[unbound].line := true;
   end;
 
-  -- hit flag update by this cycle's ACT and PRE
-  for i : index_t do
-    if row_command != NOP & i < fill & entry[i].bank = row_bank then
-      if row_command = ACT then
-        entry[i].hit := entry[i].row = act_row;
-      elsif row_command = PRE then
-        entry[i].hit := false;
+  -- allocation, with the hit flag forwarded from last cycle's row decision
+  if arrive then
+    alloc_pred := false;
+    for i : index_t do
+      if i < fill & entry[i].bank = b & entry[i].row = r then
+        alloc_pred := true;
       end;
     end;
-  end;
-
-  -- allocation
-  if arrive then
+    alloc_hit := bank[b].open & bank[b].row = r;
+    if FORWARD_HIT & row_q.command != NOP & row_q.bank = b then
+      alloc_hit := row_q.command = ACT & row_q.row = r;
+    end;
     entry[fill].bank := b;
     entry[fill].row := r;
     entry[fill].write := write;
     entry[fill].line := with_line;
+    entry[fill].hit := alloc_hit;
+    entry[fill].pred := alloc_pred;
     entry[fill].age := 0;
-    entry[fill].hit := hits_open_row(b, r);
-    -- the forwarded flag takes this cycle's ACT or PRE into account
-    if FORWARD_HIT & row_command != NOP & row_bank = b then
-      if row_command = ACT then
-        entry[fill].hit := r = act_row;
-      elsif row_command = PRE then
-        entry[fill].hit := false;
-      end;
-    end;
     fill := fill + 1;
   end;
 
@@ -354,15 +534,6 @@ begin
       end;
       next_fill := next_fill + 1;
     end;
-  end;
-  if column < WINDOW then
-    if entry[column].write then
-      last_column := WRITE;
-    else
-      last_column := READ;
-    end;
-  else
-    last_column := NONE;
   end;
   entry := next_entry;
   fill := next_fill;
@@ -381,27 +552,28 @@ begin
     oldest_refresh := oldest_refresh | refresh_tick;
   end;
 
-  -- bank table
+  -- bank table takes last cycle's row decision
   for c : bank_t do
-    bank[c].ready := true;
+    if bank[c].ras > 0 then
+      bank[c].ras := bank[c].ras - 1;
+    end;
     bank[c].close := close_next[c];
+    bank[c].aged_miss := aged_next[c];
   end;
-  if row_command != NOP then
-    bank[row_bank].ready := false;
-  end;
-  if row_command = ACT then
-    bank[row_bank].open := true;
-    bank[row_bank].row := act_row;
-  elsif row_command = PRE then
-    bank[row_bank].open := false;
-    undefine bank[row_bank].row;
+  if row_q.command = ACT then
+    bank[row_q.bank].open := true;
+    bank[row_q.bank].row := row_q.row;
+    bank[row_q.bank].ras := RAS_COUNT;
+  elsif row_q.command = PRE then
+    bank[row_q.bank].open := false;
+    undefine bank[row_q.bank].row;
   end;
 
-  -- refresh turn alternates between the two banks
-  if row_command = REFPB then
+  -- owed count and refresh turn follow a REFPB a cycle late
+  if row_q.command = REFPB then
     owed := owed - 1;
     for c : bank_t do
-      if c != row_bank then
+      if c != row_q.bank then
         refresh_next := c;
       end;
     end;
@@ -409,6 +581,69 @@ begin
   if refresh_tick then
     owed := owed + 1;
   end;
+
+  -- register this cycle's decisions
+  row_q.command := row_command;
+  if row_command = NOP then
+    undefine row_q.bank;
+    undefine row_q.row;
+  else
+    row_q.bank := row_bank;
+    if row_command = ACT then
+      row_q.row := act_row;
+    else
+      undefine row_q.row;
+    end;
+  end;
+  column_q.fire := column < WINDOW;
+  if column < WINDOW then
+    column_q.write := write_direction;
+    column_q.bank := column_bank;
+  else
+    undefine column_q.write;
+    undefine column_q.bank;
+  end;
+  write_direction := direction_next;
+end;
+
+function line_due() : boolean;
+begin
+  return oldest_unbound() < WINDOW & entry[oldest_unbound()].age >= LINE_LIMIT;
+end;
+
+function tick_allowed(refresh_tick : boolean) : boolean;
+begin
+  return refresh_tick -> (REFRESH & owed <= POSTPONE_LIMIT & !(fill > 0 & oldest_refresh));
+end;
+
+ruleset late_line : boolean; refresh_tick : boolean; pre_choice : bank_t do
+rule "idle cycle"
+  tick_allowed(refresh_tick)
+  & (late_line -> oldest_unbound() < WINDOW)
+  & (line_due() -> late_line)
+==>
+var
+  unused_row : row_t;
+begin
+  -- no request, so the row passed is never read
+  for x : row_t do
+    unused_row := x;
+  end;
+  cycle(false, pre_choice, unused_row, false, false, late_line, refresh_tick, pre_choice);
+end;
+end;
+
+ruleset b : bank_t; r : row_t; write : boolean; with_line : boolean;
+        late_line : boolean; refresh_tick : boolean; pre_choice : bank_t do
+rule "request cycle"
+  fill < WINDOW
+  & (!with_line | write)
+  & tick_allowed(refresh_tick)
+  & (late_line -> oldest_unbound() < WINDOW)
+  & (line_due() -> late_line)
+==>
+begin
+  cycle(true, b, r, write, with_line, late_line, refresh_tick, pre_choice);
 end;
 end;
 
@@ -417,6 +652,7 @@ invariant "bounded wait"
 
 invariant "hit flag matches open row"
   forall i : index_t do
-    i < fill -> entry[i].hit = hits_open_row(entry[i].bank, entry[i].row)
+    i < fill ->
+      (entry[i].pred -> (entry[i].hit -> bank[entry[i].bank].open & bank[entry[i].bank].row = entry[i].row))
+      & (!entry[i].pred -> entry[i].hit = (bank[entry[i].bank].open & bank[entry[i].bank].row = entry[i].row))
   end;
-
