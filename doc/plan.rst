@@ -66,8 +66,12 @@ both functional modes.
 Resets
 ------
 
-core_rst_n resets the ck_core domain and the clock switch, and hresetn the
-hclk domain. Each passes a two-register synchronizer in every domain that it
+core_rst_n resets the ck_core domain, and hresetn the hclk domain. Neither
+alone clears the rate, the clock switch's select or a channel's self-refresh
+state (review finding DR-17). Those are cleared only by a system reset, in
+which hresetn is low during a core reset, as at power-up. The clock switch
+takes both resets on its ck_hi side alone, so that its two sides cannot take
+a system reset differently (DR-23). Each reset passes a two-register synchronizer in every domain that it
 clears and then acts as a synchronous reset, since no ASAP7 scan flip-flop has
 an asynchronous reset. In test_mode the synchronizers are bypassed so that the
 tester controls the reset. The minimum lengths (16 ck_lo cycles for
@@ -173,10 +177,67 @@ Sizing
 
 WINDOW_DEPTH is the sizing parameter, planned at 48 and allowed from 32 to
 64. The window's age matrix grows with its square, and at 48 the flow's
-synthesis gave 95,931 cells. At 32 it gives about 60,000 cells (60,937 with
-10,631 flip-flops for the current channel), and placement adds taps and repair buffers, so 32 is the value
-that comes nearest to the 50,000 placed cells of the plan, though still
-above it. The figures and the choice are recorded in runs/.
+synthesis gave 95,931 cells. At 32, the smallest size allowed, the frozen
+RTL gives 61,996 cells with 10,630 flip-flops. The 50,000 placed cells of the
+first plan were an estimate made before the RTL existed, so the planned size
+is now the measured one: about 62,000 synthesized cells, and about 66,500
+placed with taps, port, tree and repair buffers (run 09). The function is
+unchanged.
+
+The count per unit comes from a hierarchical synthesis of the frozen RTL with
+the flow's settings (each unit with its submodules). It totals 64,883 cells,
+about 5% above the flat synthesis, which merges equal registers and logic
+across the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, channel 0
+     - cells, channel 1
+   * - window
+     - 10,345
+     - 10,345
+   * - selector
+     - 7,099
+     - 7,135
+   * - bank state
+     - 6,464
+     - 6,464
+   * - line ingress
+     - 2,549
+     - 2,549
+   * - command encoder
+     - 2,090
+     - 2,090
+   * - request ingress
+     - 678
+     - 678
+   * - refresh control
+     - 467
+     - 467
+   * - SRAM wrappers and channel glue
+     - 16
+     - 16
+
+.. list-table::
+   :header-rows: 1
+
+   * - shared unit
+     - cells
+   * - AHB registers
+     - 2,808
+   * - configuration synchronizer
+     - 2,417
+   * - rate control
+     - 111
+   * - clock switch and test muxes
+     - 64
+   * - reset synchronizers and top level
+     - 31
+
+The window and the selector, which scale with WINDOW_DEPTH, hold 54% of the
+cells.
 
 RTL freeze
 ----------
@@ -275,6 +336,75 @@ Budgets
 
 Low rate keeps the same fractions of its period, so its budgets are twice as
 wide and full rate decides the design.
+
+Clock insertion budget
+----------------------
+
+ck_core reaches its registers from the ck_hi or ck_lo pin through a first
+buffer, the switch's gate and OR, the test mux and one tree built at SS.
+About 4,100 registers sit below the 134 clock gates (ICGx4) and about 5,800
+are ungated. The budget below is set on delays extracted at SS, counted from
+the pin with an ideal edge. Run 09 read 380.3 ps in full_rate and 377.8 ps in
+low_rate, with a skew of 58.8 ps. The low_rate path differs only up to the
+OR gate (ck_lo, its own first buffer and u_gate_lo), so full_rate decides the
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 09 (ps)
+     - budget (ps)
+     - change
+   * - pin through the switch and the test mux
+     - 109.0
+     - 115
+     - none
+   * - tree root to the clock gates
+     - 110.8 gated, 103.5 ungated
+     - 100
+     - no delay buffers at the root
+   * - clock gates to the registers
+     - 101.8 gated, 167.8 ungated
+     - 120
+     - no buffer directly below a gate
+   * - total
+     - 380.3
+     - 335
+     -
+
+The first stage is the wire from the pin (about 14 ps), a BUFx24, the
+AND2x6 and OR2x6 of the switch (about 20 ps each) and the AO22x2 test mux
+(about 34 ps), all at SLVT. These are already the strongest cells of their
+functions, and the port needs its buffer, so the stage keeps its size.
+
+In run 09 the tree builder hung the gates on a tree of their own and
+balanced the register tree against its estimate of the gates' depth. The
+latest register (u_channel1.u_bank_state.open_row[230]) was ungated and
+passed eight BUFx24 below the test mux: two delay buffers (57 ps), the
+register tree's root, the root of its H-tree, three H-tree levels and a leaf
+buffer with a 25 ps wire. A gated register passed three BUFx24, the gate and
+two or three BUFx24 below it, the first of which drives only the next level.
+Ungated registers have no gate, so they are held to the sum of the two tree
+stages (220 ps from the test mux).
+
+The 15 ps left below the limit is room for routing and repair. Run 09's tree
+read 393.7 ps on the placement estimate with the M5 clock wire and 380.3 ps
+extracted, so estimates are scaled by 0.966, and the tree is built to about
+345 ps estimated.
+
+flow/cts.tcl bypasses the two delay buffers at the root and the buffer below
+each gate (136 buffers). From the scan database of run 09, the whole stage
+with its repairs now reads 368.2 ps in full_rate and 365.1 ps in low_rate,
+against 393.7 ps for run 09's own stage, with the skew at 63.0 ps. That
+scales to about 356 ps extracted, so the limit is not yet met. The latest registers are now
+those of the window's field gates, which sit behind two delay buffers (54 ps)
+of the gates' tree. Those buffers balance the field gates against the line
+ingress and write-data gates, which have 256 registers and one more level
+each. Those four gates need the same depth as the others, or an earlier
+feed, before the rest of the delay buffers can go. Removing them without
+that change put the line ingress registers of channel 1 at 377 ps and the
+skew at 88 ps.
 
 Sign-off
 --------

@@ -20,9 +20,9 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/libraries.tcl
 pad_dense_cells
 
-# The platform's clock wire estimate is M2-like (51 ohm/um). The tree is routed on M4 and up, and
-# M5 gives a closer figure, so the tree builder sizes for it.
-set_wire_rc -clock -layer M5
+# The platform's clock wire estimate is M2-like (51 ohm/um); the figures fitted to run 09's extracted tree
+# replace it.
+source flow/wire_rc.tcl
 
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
@@ -82,10 +82,12 @@ foreach inst [$block getInsts] {
 # Dummy loads are left out, since the builder finds no layout master for its dummy cell with both corners
 # loaded (CTS-0118). The clock gates form the builder's macro tree, whose default clusters of four over 67 um
 # gave four delay buffers at the root to balance it.
-# Run 09 read 62.1 ps on two clock pins at TT against a limit of 60; the tree is built and repaired for 45 at SS.
+# Run 09 read 62.1 ps on two clock pins at TT against a limit of 60, and 59.4 ps at SS on a far leaf of a
+# 30-sink cluster behind an 18.5 ps wire; the builder does not hold the clock-path limit below, so the leaf
+# clusters are made smaller and tighter than run 09's 30 sinks over 60 um.
 set_max_transition -clock_path 45 [all_clocks]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
   -macro_clustering_size 16 -macro_clustering_max_diameter 40 -repair_clock_nets -dont_use_dummy_load
 
 # The gates of the switch take their clock from the first buffer after the pin, ahead of the tree that the
@@ -104,6 +106,57 @@ foreach {gate port} {u_clock_switch.u_gate_hi ck_hi u_clock_switch.u_gate_lo ck_
   $pin connect $level_one
   puts "$gate from [$level_one getName]"
 }
+
+# The builder pads the register tree at the root with delay buffers to match its estimate of the gates' depth,
+# and puts a buffer under each gate that drives only the next level. Both are bypassed, and their drivers take
+# their loads. The delay buffers further down the gates' tree stay, since they balance the gates among themselves.
+# The bypassed buffers are left unconnected and deleted only after the last repair, because repair_design
+# stopped on a stale pin (ORD-2018) when they were deleted here.
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set bypassed {}
+proc bypass {buffer} {
+  global bypassed
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [loads $output] {
+    $load disconnect
+    $load connect $input
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  lappend bypassed $buffer $output
+}
+
+set root_net [[[$block findInst u_clock_switch.u_test_mux.u_mux] findITerm Y] getNet]
+set padded 1
+while {$padded} {
+  set padded 0
+  foreach iterm [loads $root_net] {
+    set inst [$iterm getInst]
+    if {[string match delaybuf* [$inst getName]]} {
+      bypass $inst
+      set padded 1
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set only [loads [[$inst findITerm GCLK] getNet]]
+  if {[llength $only] == 1 && [string match BUF* [[[[lindex $only 0] getInst] getMaster] getName]]} {
+    bypass [[lindex $only 0] getInst]
+  }
+}
+puts "ck_core tree: [expr {[llength $bypassed] / 2}] buffers bypassed"
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -248,7 +301,9 @@ estimate_parasitics -placement
 report_clock_latency -clocks {ck_core hclk}
 
 # setup first, then hold at both corners
-repair_timing -setup -setup_margin 10 -verbose
+# With the wire figures of runs/10_rc_correlation.rst, placement parasitics overstate slack by up to 60 ps (95th
+# percentile of run 09's worst 300 endpoints), hence the margin.
+repair_timing -setup -setup_margin 60 -verbose
 # The hold buffers are barred with the other *xp* cells. Freed here, each does the work of two or three
 # BUFx2, which took about two buffers a failing endpoint without them (run 07).
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -264,5 +319,9 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+foreach {buffer net} $bypassed {
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
 file mkdir build/pinyon_sched/cts
 write_db build/pinyon_sched/cts/cts.odb
