@@ -18,15 +18,28 @@ set ::clock_tree_built 1
 read_sdc constraints/full_rate.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_opt_config -disable_buffer_pruning true
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# extract_parasitics drops the router's patch wires from the database in memory (run 09: 15,636 M2 minimum-area
-# faults in the sign-off's routing check on a database written after it), so every write comes before it
+proc report_slack {label} {
+  puts [format "%s: setup ss %.2f ps, hold ff %.2f ps, hold ss %.2f ps, setup ff %.2f ps, tns %.2f ps" $label \
+    [worst_slack -corner ss -max] [worst_slack -corner ff -min] [worst_slack -corner ss -min] \
+    [worst_slack -corner ff -max] [total_negative_slack -max]]
+}
+
+# pins of a net with their cells, to find the nets that the repair changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
 proc write_outputs {} {
-  file mkdir build/pinyon_sched/eco
   check_placement
   report_design_area
 
@@ -42,88 +55,110 @@ proc write_outputs {} {
   }
   write_verilog -remove_cells $physical build/pinyon_sched/eco/eco.v
 }
-if {![info exists ::env(ECO_REPAIR)]} {
-  write_outputs
-}
 
-# parasitics of the routed wires, the one set that ASAP7 has, at both corners
+# Extraction rewrites the wires in memory and drops the router's patches (run 09: 15,636 M2 minimum-area faults
+# in the sign-off's routing check on a database written after it), so the routed database is extracted in a
+# session of its own. ASAP7 has one set of RC rules, and the same SPEF serves both corners.
 file mkdir build/pinyon_sched/eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef build/pinyon_sched/eco/routed.spef
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set script [open build/pinyon_sched/eco/extract.tcl w]
+puts $script "read_db build/pinyon_sched/final/final.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $rules"
+puts $script "write_spef build/pinyon_sched/eco/routed.spef"
+close $script
+exec openroad -exit -no_init -threads 1 -log build/pinyon_sched/logs/eco_extract.log build/pinyon_sched/eco/extract.tcl \
+  >@ stdout 2>@ stderr
 read_spef -corner ss build/pinyon_sched/eco/routed.spef
 read_spef -corner ff build/pinyon_sched/eco/routed.spef
-report_worst_slack -max
-report_worst_slack -min
+report_slack routed
 report_tns
 
-# A routed database that meets both checks at both corners passes through unchanged. The repair below is off
-# unless ECO_REPAIR is set: in run 09 its sizing took setup from -71.9 to -4.5 ps and hold repair added 21
-# buffers, but the detailed route of the 539 touched nets counted 2.6 million violations in its first pass,
-# reached 39 GB and stopped with signal 11, since the incremental global router after read_db holds no routes
-# for the nets that it did not reroute. Until that is solved, the routed database passes through with its
-# misses, which the sign-off lists.
+# The repair below is off unless ECO_REPAIR is set, and the routed database passes through with its misses. The
+# sizing and hold repair run on the routed database, but the detailed router works over the whole die in its
+# first pass even with 500 nets to route, and no round has been finished on this design: on 4 threads the first
+# tenth of that pass took 9 minutes and 15 GB.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "routed: setup %.2f ps, hold %.2f ps" $setup_slack $hold_slack]
-set block [ord::get_db_block]
-if {[info exists ::env(ECO_REPAIR)] && ($setup_slack < 0 || $hold_slack < 0)} {
-  # what the repair may touch, to find the nets to route again
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  # Sizing and pin swaps only: on the routed database the incremental global router holds no routes for the
-  # nets it has not rerouted, and buffering stopped with RSZ-0074 (no tree from global routes) in run 09.
-  # The last-gasp phase swaps threshold voltages whatever the sequence, and crashed there as in the route
-  # stage (signal 11 in VTSwapSpeedMove::isSwappable), so it is left out with the VT swaps.
-  repair_timing -setup -setup_margin 5 -sequence "sizeup,swap" -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp \
-    -verbose
-  repair_timing -hold -hold_margin 5 -verbose
-  detailed_placement
-
-  # Wires of every net on a new, moved or resized cell are destroyed, so that the incremental routers redo them.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  puts "[dict size $touched] nets to route again"
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file build/pinyon_sched/eco/congestion.rpt
-  # capped as in the detailed-route stage: the passes also take up the faults that the route left, which in run 09
-  # sat in one spot that each pass worked on for about ten minutes
-  detailed_route -output_drc build/pinyon_sched/eco/drc.rpt -drc_report_iter_step 4 -droute_end_iter 6 -verbose 1
-  check_antennas
-
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-} else {
+if {![info exists ::env(ECO_REPAIR)] || ($setup_slack >= 0 && $hold_slack >= 0)} {
   puts "routed database passed through"
-}
-if {[info exists ::env(ECO_REPAIR)]} {
   write_outputs
+  file copy -force build/pinyon_sched/eco/routed.spef build/pinyon_sched/eco/eco.spef
+  exit
 }
 
-# timing on the patched wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# cells and nets before the repair
+set block [ord::get_db_block]
+remove_fillers
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets [$net getName] [net_pins $net]
+}
+
+# The global router counts a net with wires as routed, so a full run routes nothing here. It sets the router up
+# from the routed database, and the one round tried ran it ahead of the incremental run.
+global_route
+global_route -start_incremental
+
+# Sizing and pin swaps only. The global router holds no route for a net with wires, so buffering stops with
+# RSZ-0074 (no tree from global routes), and so did a sequence of buffer removal, sizing, pin swaps and cloning.
+# The VT swap moves crash this OpenROAD (signal 11 in RepairSetup::setupMoveSequence on the routed database).
+repair_timing -setup -setup_margin 5 -sequence sizeup,swap -skip_vt_swap -skip_crit_vt_swap -verbose
+
+# hold buffers freed as in the route stage
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5 -verbose
+
+# legalize new and resized cells only
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires come off every net whose pins changed, moved or were resized. The detailed router leaves nets with wires
+# alone in its first three passes, so it routes exactly those.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets $name] && [dict get $nets $name] eq [net_pins $net]} continue
+  incr rerouted
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "$changed cells new or resized, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file build/pinyon_sched/eco/congestion.rpt
+
+detailed_route -output_drc build/pinyon_sched/eco/drc.rpt -drc_report_iter_step 4 -droute_end_iter 6 -verbose 1
+check_antennas
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+write_outputs
+
+# patched wires, extracted after every write
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
 write_spef build/pinyon_sched/eco/eco.spef
 read_spef -corner ss build/pinyon_sched/eco/eco.spef
 read_spef -corner ff build/pinyon_sched/eco/eco.spef
-report_worst_slack -max
-report_worst_slack -min
+report_slack repaired
 report_tns
