@@ -31,7 +31,8 @@ xcheck:
 
 .PHONY: handoff
 
-# the hand-off views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode
+# the hand-off views: GDS, LEF abstract, Liberty per mode at SS, TT and FF, netlists with and without physical
+# cells, SPEF per corner, the SDC of each mode, and the comparison of the views against flat timing
 handoff: views
 
 # every level from the checkout to GDS, then the sign-off command and the project's own checks;

@@ -1,5 +1,6 @@
 view_corners := SS TT FF
 view_folder := $(flow_build)/views
+view_work := $(flow_build)/view_work
 modes := full_rate low_rate scan_shift
 
 .PHONY: scan cts route eco gds views final backend-checks
@@ -9,9 +10,10 @@ cts: $(flow_build)/cts/cts.odb
 route: $(flow_build)/final/final.odb
 eco: $(flow_build)/eco/eco.odb
 gds: $(flow_build)/eco/eco.gds
-views: $(foreach corner,$(view_corners),$(view_folder)/pinyon_sched_$(corner).lib) $(view_folder)/pinyon_sched.lef \
-	$(view_folder)/pinyon_sched.spef $(view_folder)/pinyon_sched.gds $(view_folder)/pinyon_sched.v \
-	$(foreach mode,$(modes),$(view_folder)/$(mode).sdc)
+views: $(foreach mode,$(modes),$(foreach corner,$(view_corners),$(view_folder)/pinyon_sched_$(mode)_$(corner).lib)) \
+	$(foreach corner,$(view_corners),$(view_folder)/pinyon_sched_$(corner).spef $(view_folder)/compare_full_rate_$(corner).rpt) \
+	$(view_folder)/pinyon_sched.lef $(view_folder)/pinyon_sched.gds $(view_folder)/pinyon_sched.v \
+	$(view_folder)/pinyon_sched_physical.v $(foreach mode,$(modes),$(view_folder)/$(mode).sdc)
 final: gds $(flow_build)/routed.png
 
 # scan chains by placement, then the clock tree
@@ -60,22 +62,45 @@ $(flow_build)/eco/eco.gds: $(flow_stamps)/gds
 	@mkdir -p $(flow_logs)
 	klayout -zz -r flow/gds.py > $(flow_logs)/gds.log 2>&1 || { tail -n 20 $(flow_logs)/gds.log; exit 1; }
 
-# Hand-off views. Each Liberty view comes from a session with its corner alone; the committed SDCs are the
-# hand-off constraints.
+# Hand-off views, each written from the final database in a session of its own
 $(flow_stamps)/views: $(flow_build)/eco/eco.odb flow/views.tcl $(timing_inputs) FORCE
 	$(call stamp,cat $(filter-out FORCE,$^))
 
-$(view_folder)/pinyon_sched_%.lib: $(flow_stamps)/views
+view_session = VIEW_DB=$(flow_build)/eco/eco.odb VIEW_FOLDER=$(view_folder) VIEW_WORK=$(view_work)
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
+
+$(view_folder)/pinyon_sched.lef: $(flow_stamps)/views
 	@mkdir -p $(flow_logs)
-	VIEW_CORNER=$* $(openroad) -log $(flow_logs)/views_$*.log flow/views.tcl > /dev/null || { tail -n 20 $(flow_logs)/views_$*.log; exit 1; }
+	VIEW_STEP=abstract $(view_session) $(openroad) -log $(flow_logs)/views_abstract.log flow/views.tcl > /dev/null \
+	  || { tail -n 20 $(flow_logs)/views_abstract.log; exit 1; }
 
-$(view_folder)/pinyon_sched.lef $(view_folder)/pinyon_sched.spef: $(view_folder)/pinyon_sched_SS.lib
+$(view_folder)/pinyon_sched.v $(view_folder)/pinyon_sched_physical.v: $(view_folder)/pinyon_sched.lef
 
+$(view_folder)/pinyon_sched_%.spef: $(flow_stamps)/views
+	@mkdir -p $(flow_logs)
+	VIEW_STEP=parasitics VIEW_CORNER=$* $(view_session) $(openroad) -log $(flow_logs)/views_spef_$*.log flow/views.tcl \
+	  > /dev/null || { tail -n 20 $(flow_logs)/views_spef_$*.log; exit 1; }
+
+# one corner and one mode a session, named pinyon_sched_<mode>_<corner>.lib
+$(view_folder)/pinyon_sched_%.lib: $(flow_stamps)/views $(foreach corner,$(view_corners),$(view_folder)/pinyon_sched_$(corner).spef) \
+    $(foreach mode,$(modes),constraints/$(mode).sdc)
+	@mkdir -p $(flow_logs)
+	VIEW_STEP=timing VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) $(view_session) \
+	  $(openroad) -log $(flow_logs)/views_$*.log flow/views.tcl > /dev/null || { tail -n 20 $(flow_logs)/views_$*.log; exit 1; }
+
+# the block's flat timing first, then the views in a parent of their own
+$(view_folder)/compare_%.rpt: $(view_folder)/pinyon_sched_%.lib $(view_folder)/pinyon_sched.lef scripts/compare_views.tcl
+	@mkdir -p $(flow_logs)
+	COMPARE_SIDE=flat VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) $(view_session) \
+	  $(openroad) -log $(flow_logs)/compare_flat_$*.log scripts/compare_views.tcl > /dev/null \
+	  || { tail -n 20 $(flow_logs)/compare_flat_$*.log; exit 1; }
+	COMPARE_SIDE=view VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) $(view_session) \
+	  $(openroad) -log $(flow_logs)/compare_view_$*.log scripts/compare_views.tcl > /dev/null \
+	  || { tail -n 20 $(flow_logs)/compare_view_$*.log; exit 1; }
+
+# the stream of the final database's DEF, written in the session that wrote the database
 $(view_folder)/pinyon_sched.gds: $(flow_build)/eco/eco.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(view_folder)/pinyon_sched.v: $(flow_build)/eco/eco.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
