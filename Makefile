@@ -29,6 +29,40 @@ rate-switch:
 xcheck:
 	tests/reset_xcheck/run.sh
 
+.PHONY: rate-switch-delays pictures
+
+# the rate switch on the final netlist with the sign-off's parasitics at SS and at FF, one corner a run
+sim_build := $(flow_build)/sim
+signoff_parasitics := build/signoff/pinyon_sched/parasitics
+
+$(sim_build)/%.sdf: $(flow_build)/eco/eco.odb scripts/write_sdf.tcl constraints/full_rate.sdc
+	mkdir -p $(@D)
+	SDF_CORNER=$* SDF_DB=$< SDF_SPEF=$(signoff_parasitics)/$*.spef SDF_OUT=$@ \
+	  openroad -no_init -threads 2 -exit scripts/write_sdf.tcl > $(@D)/write_sdf_$*.log 2>&1
+
+rate-switch-delays: $(sim_build)/SS.sdf $(sim_build)/FF.sdf
+	status=0; \
+	for corner in SS FF; do \
+	  python3 tests/run_rate_switch.py --netlist $(flow_build)/eco/eco.v --sdf $(sim_build)/$$corner.sdf \
+	    --corner $$corner --build $(sim_build)/$$corner --threads 2 || status=1; \
+	done; \
+	exit $$status
+
+# pictures of the final database: placement by unit, global-route congestion, the ck_core tree
+pictures: $(flow_build)/placement.png $(flow_build)/congestion.png $(flow_build)/clock_tree.png
+
+$(flow_build)/placement.png: $(flow_build)/eco/eco.odb scripts/pictures.tcl
+	PICTURE=placement DATABASE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(openroad) -gui \
+	  scripts/pictures.tcl > $(flow_logs)/picture_placement.log
+
+$(flow_build)/congestion.png: $(flow_build)/route/global.odb scripts/pictures.tcl
+	PICTURE=congestion DATABASE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(openroad) -gui \
+	  scripts/pictures.tcl > $(flow_logs)/picture_congestion.log
+
+$(flow_build)/clock_tree.png: $(flow_build)/eco/eco.odb $(signoff_parasitics)/SS.spef scripts/pictures.tcl
+	PICTURE=clock_tree DATABASE=$< SPEF=$(signoff_parasitics)/SS.spef CORNER=SS MODE=full_rate IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(openroad) -gui scripts/pictures.tcl > $(flow_logs)/picture_clock_tree.log
+
 .PHONY: handoff
 
 # the hand-off views: GDS, LEF abstract, Liberty per mode at SS, TT and FF, netlists with and without physical
@@ -42,5 +76,7 @@ signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	python3 tests/run_rate_switch.py --netlist $(flow_build)/eco/eco.v || status=1; \
+	$(MAKE) --no-print-directory rate-switch-delays || status=1; \
+	$(MAKE) --no-print-directory proofs || status=1; \
 	tests/reset_xcheck/run.sh || status=1; \
 	exit $$status

@@ -3,6 +3,11 @@
 `ifndef CK_CORE
 `define CK_CORE dut.ck_core
 `endif
+`ifndef CK_FAR
+`define CK_FAR `CK_CORE
+`endif
+
+`ifndef REPLAY
 
 module rate_switch_tb;
 
@@ -10,11 +15,17 @@ module rate_switch_tb;
   import bench_pkg::*;
 
   localparam real CORE_RESET_NS = 34.2;
-  localparam bit TARGETS[6] = '{1, 1, 0, 1, 0, 0};
+  localparam int SWITCHES = 6;
+  localparam bit [SWITCHES-1:0] TARGETS = 6'b001011;
 
   real period_ns;
   real half_period;
   real min_pulse_ns;
+  real core_phase_ns;
+  real ahb_phase_ns;
+  logic reference_hi;
+  logic reference_lo;
+  logic hclk_reference;
   logic ck_hi;
   logic ck_lo;
   logic hclk;
@@ -130,6 +141,7 @@ module rate_switch_tb;
   );
 
   timing_set_t pending_set;
+  timing_set_t pending_low_set;
   timing_set_t alternate_set;
   logic source_enable;
   logic drained[2];
@@ -162,9 +174,11 @@ module rate_switch_tb;
     .wd_data(wd_data[1])
   );
 
+`ifndef TRACE
   channel_checker #(.CHANNEL(0)) u_checker0 (
     .sample_clk(sample_clk),
     .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
     .req_valid(req_valid[0]),
     .req_ready(req0_ready),
     .req_data(req_data[0]),
@@ -180,7 +194,9 @@ module rate_switch_tb;
     .col_tag(phy0_col_tag),
     .wdata(phy0_wdata),
     .wdata_valid(phy0_wdata_valid),
+    .rate_lo(phy_rate_lo),
     .pending_set(pending_set),
+    .pending_low_set(pending_low_set),
     .alternate_set(alternate_set),
     .alternate_valid(1'b0),
     .wait_limit(4096)
@@ -189,6 +205,7 @@ module rate_switch_tb;
   channel_checker #(.CHANNEL(1)) u_checker1 (
     .sample_clk(sample_clk),
     .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
     .req_valid(req_valid[1]),
     .req_ready(req1_ready),
     .req_data(req_data[1]),
@@ -204,12 +221,16 @@ module rate_switch_tb;
     .col_tag(phy1_col_tag),
     .wdata(phy1_wdata),
     .wdata_valid(phy1_wdata_valid),
+    .rate_lo(phy_rate_lo),
     .pending_set(pending_set),
+    .pending_low_set(pending_low_set),
     .alternate_set(alternate_set),
     .alternate_valid(1'b0),
     .wait_limit(4096)
   );
+`endif
 
+`ifndef TRACE
   ahb_master u_ahb (
     .ahb_sample(ahb_sample),
     .ahb_drive(ahb_drive),
@@ -226,55 +247,91 @@ module rate_switch_tb;
     .hresp(hresp),
     .hrdata(hrdata)
   );
+`else
+  assign hresetn_request = 1'b1;
+`endif
 
-  // clocks, as in the top-level testbench
+  // clocks
+  // The bench samples and drives at the phase of ck_core at the boundary, as the constraints assume,
+  // so the clock pins lead its reference clocks by core_phase_ns. They are the references delayed by
+  // whole periods less that phase, which gives the same edges since both clocks run freely.
   initial begin
-    ck_hi = 0;
-    ck_lo = 0;
+    reference_hi = 0;
+    reference_lo = 0;
     sample_clk = 0;
     drive_clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.066667;
     end
+    if (!$value$plusargs("core_phase_ns=%f", core_phase_ns)) begin
+      core_phase_ns = 0.0;
+    end
     half_period = period_ns / 2.0;
     forever begin
       #(half_period - 0.04);
-      tick = !bench_lo || !ck_lo;
+      tick = !bench_lo || !reference_lo;
       if (tick) begin
         sample_clk = 1;
       end
       #0.02;
       sample_clk = 0;
       #0.02;
-      ck_hi = 1;
-      ck_lo = ~ck_lo;
+      reference_hi = 1;
+      reference_lo = ~reference_lo;
       #0.1;
       if (tick) begin
         drive_clk = 1;
       end
       #(half_period - 0.1);
-      ck_hi = 0;
+      reference_hi = 0;
       drive_clk = 0;
     end
   end
 
+  always @(reference_hi) begin
+    if (core_phase_ns == 0.0) begin
+      ck_hi = reference_hi;
+    end else begin
+      ck_hi <= #(4.0 * period_ns - core_phase_ns) reference_hi;
+    end
+  end
+
+  always @(reference_lo) begin
+    if (core_phase_ns == 0.0) begin
+      ck_lo = reference_lo;
+    end else begin
+      ck_lo <= #(4.0 * period_ns - core_phase_ns) reference_lo;
+    end
+  end
+
   initial begin
-    hclk = 0;
+    hclk_reference = 0;
     ahb_sample = 0;
     ahb_drive = 0;
+    if (!$value$plusargs("ahb_phase_ns=%f", ahb_phase_ns)) begin
+      ahb_phase_ns = 0.0;
+    end
     #0.311;
     forever begin
       #1.2;
       ahb_sample = 1;
       #0.05;
-      hclk = 1;
+      hclk_reference = 1;
       #0.02;
       ahb_sample = 0;
       #0.18;
       ahb_drive = 1;
       #1.05;
-      hclk = 0;
+      hclk_reference = 0;
       ahb_drive = 0;
+    end
+  end
+
+  always @(hclk_reference) begin
+    if (ahb_phase_ns == 0.0) begin
+      hclk = hclk_reference;
+    end else begin
+      hclk <= #(5.0 - ahb_phase_ns) hclk_reference;
     end
   end
 
@@ -296,42 +353,69 @@ module rate_switch_tb;
     end
   endtask
 
-  // ck_core pulses inside the design
-  wire ck_core = `CK_CORE;
+  // ck_core pulses at the switch output and at the far end of the tree, apart for the rate sequences
+  wire [1:0] probe = {`CK_FAR, `CK_CORE};
   bit watching;
-  real last_change;
-  real last_rise;
-  real shortest_high;
-  real shortest_low;
+  bit in_sequence;
+  real last_change[2];
+  real shortest_high[2];
+  real shortest_low[2];
+  real sequence_high[2];
+  real sequence_low[2];
+  real reset_shortest[2];
+  int short_pulses[2];
   real longest_low;
+  real last_rise;
   int core_edges;
   real core_period;
   int new_clock_edge;
   int rate_change_edge;
   bit switch_pending;
 
-  always @(ck_core) begin
+  task automatic measure(input int index);
     real width;
-    width = $realtime - last_change;
+    logic level;
+    level = probe[index];
+    width = $realtime - last_change[index];
     if (watching && core_rst_n) begin
-      if (ck_core === 1'b0 && width < shortest_high) begin
-        shortest_high = width;
+      if (in_sequence) begin
+        if (level === 1'b0 && width < sequence_high[index]) begin
+          sequence_high[index] = width;
+        end
+        if (level === 1'b1 && width < sequence_low[index]) begin
+          sequence_low[index] = width;
+        end
+      end else begin
+        if (level === 1'b0 && width < shortest_high[index]) begin
+          shortest_high[index] = width;
+        end
+        if (level === 1'b1 && width < shortest_low[index]) begin
+          shortest_low[index] = width;
+        end
       end
-      if (ck_core === 1'b1 && width < shortest_low) begin
-        shortest_low = width;
-      end
-      if (ck_core === 1'b1 && width > longest_low) begin
+      if (index == 0 && level === 1'b1 && width > longest_low) begin
         longest_low = width;
       end
+      // a clock path that shortens every low phase would fill the error list, so only the first are shown
       if (width < min_pulse_ns) begin
-        fail($sformatf("ck_core %0s pulse of %0.3f ns, the limit is %0.3f ns", ck_core ? "low" : "high", width,
-                       min_pulse_ns));
+        short_pulses[index]++;
+        if (short_pulses[index] <= 3) begin
+          $display("ERROR cycle %0d (%0t): ck_core %0s pulse of %0.3f ns at the %0s, the limit is %0.3f ns", cycle,
+                   $realtime, level ? "low" : "high", width, index ? "far register" : "switch output", min_pulse_ns);
+        end
       end
-      if (ck_core !== 1'b0 && ck_core !== 1'b1) begin
-        fail("ck_core unknown");
+      if (level !== 1'b0 && level !== 1'b1) begin
+        fail($sformatf("ck_core unknown at the %0s", index ? "far register" : "switch output"));
       end
+    end else if (watching && width < reset_shortest[index]) begin
+      reset_shortest[index] = width;
     end
-    if (ck_core === 1'b1) begin
+    last_change[index] = $realtime;
+  endtask
+
+  always @(probe[0]) begin
+    measure(0);
+    if (probe[0] === 1'b1) begin
       core_edges++;
       if (switch_pending && ($realtime - last_rise > core_period + 0.01 || $realtime - last_rise < core_period - 0.01)) begin
         new_clock_edge = core_edges;
@@ -339,16 +423,70 @@ module rate_switch_tb;
       end
       last_rise = $realtime;
     end
-    last_change = $realtime;
+  end
+
+  always @(probe[1]) begin
+    measure(1);
+  end
+
+  // port-side account of each channel, which the sequences and the senders use
+  wire [1:0] req_ready = {req1_ready, req0_ready};
+  wire [1:0] wd_ready = {wd1_ready, wd0_ready};
+  wire [1:0][2:0] row_cmd = {phy1_row_cmd, phy0_row_cmd};
+  wire [1:0][1:0] col_cmd = {phy1_col_cmd, phy0_col_cmd};
+  int accepted[2];
+  int served[2];
+  int total_served[2];
+  int sre_count[2];
+  int srx_count[2];
+  bit dram_self_refresh[2];
+  bit after_reset[2];
+
+  function automatic int outstanding(input int channel);
+    return accepted[channel] - served[channel];
+  endfunction
+
+  always @(posedge sample_clk) begin
+    cycle++;
+    for (int c = 0; c < 2; c++) begin
+      if (!core_rst_n) begin
+        accepted[c] = 0;
+        served[c] = 0;
+        after_reset[c] = 1;
+      end else begin
+        if (req_valid[c] && req_ready[c]) begin
+          accepted[c]++;
+        end
+        if (col_cmd[c] !== COL_NOP) begin
+          served[c]++;
+          total_served[c]++;
+        end
+        // The DRAM keeps its state through a core reset, so one left in self-refresh must see SRX first.
+        if (row_cmd[c] !== ROW_NOP && after_reset[c]) begin
+          if (dram_self_refresh[c] && row_cmd[c] !== ROW_SRX) begin
+            fail($sformatf("ch%0d: DRAM in self-refresh across the core reset, first command %0s, not SRX", c,
+                           row_name(row_cmd[c])));
+          end
+          after_reset[c] = 0;
+        end
+        if (row_cmd[c] === ROW_SRE) begin
+          sre_count[c]++;
+          dram_self_refresh[c] = 1;
+        end
+        if (row_cmd[c] === ROW_SRX) begin
+          srx_count[c]++;
+          dram_self_refresh[c] = 0;
+        end
+      end
+    end
   end
 
   // bench side
   logic last_rate;
 
   always @(negedge sample_clk) begin
-    cycle = u_checker0.cycle;
-    drained[0] = u_checker0.idle();
-    drained[1] = u_checker1.idle();
+    drained[0] = outstanding(0) == 0;
+    drained[1] = outstanding(1) == 0;
     if (core_rst_n && phy_rate_lo !== last_rate) begin
       rate_change_edge = core_edges;
     end
@@ -357,6 +495,43 @@ module rate_switch_tb;
       bench_lo = slice_rate_lo;
     end
   end
+
+`ifdef SDF_FILE
+  initial begin
+    $sdf_annotate(`SDF_FILE, dut);
+  end
+`endif
+
+`ifdef TRACE
+  // Icarus takes neither the checkers' unpacked structs nor their associative arrays, so the port
+  // values that they sample are written once per cycle and checked by the replay below.
+  integer trace;
+  string trace_name;
+
+  initial begin
+    if (!$value$plusargs("trace=%s", trace_name)) begin
+      trace_name = "rate_switch.trace";
+    end
+    trace = $fopen(trace_name, "w");
+  end
+
+  always @(posedge sample_clk) begin
+    $fwrite(trace, "%0.4f %b %b %b %h %h", $realtime, core_rst_n, hresetn, phy_rate_lo, pending_set, pending_low_set);
+    $fwrite(trace, " %b %b %h %b %b %h %h %h %h %h %h %h %h %h %b", req_valid[0], req0_ready, req_data[0], wd_valid[0],
+            wd0_ready, wd_data[0], phy0_row_cmd, phy0_row_bank, phy0_row_addr, phy0_col_cmd, phy0_col_bank,
+            phy0_col_addr, phy0_col_tag, phy0_wdata, phy0_wdata_valid);
+    $fwrite(trace, " %b %b %h %b %b %h %h %h %h %h %h %h %h %h %b\n", req_valid[1], req1_ready, req_data[1], wd_valid[1],
+            wd1_ready, wd_data[1], phy1_row_cmd, phy1_row_bank, phy1_row_addr, phy1_col_cmd, phy1_col_bank,
+            phy1_col_addr, phy1_col_tag, phy1_wdata, phy1_wdata_valid);
+    if (core_rst_n && watching && ^{req0_ready, wd0_ready, phy0_row_cmd, phy0_row_bank, phy0_row_addr, phy0_col_cmd,
+                                    phy0_col_bank, phy0_col_addr, phy0_col_tag, phy0_wdata, phy0_wdata_valid,
+                                    req1_ready, wd1_ready, phy1_row_cmd, phy1_row_bank, phy1_row_addr,
+                                    phy1_col_cmd, phy1_col_bank, phy1_col_addr, phy1_col_tag, phy1_wdata,
+                                    phy1_wdata_valid, phy_rate_lo, slice_rate_lo} === 1'bx) begin
+      fail("unknown value on a ck_core output");
+    end
+  end
+`endif
 
   logic [31:0] timing_words[26];
   timing_set_t file_set[2];
@@ -371,6 +546,7 @@ module rate_switch_tb;
     end
   endtask
 
+`ifndef TRACE
   task automatic ahb_wait();
     #0.001;
     while (u_ahb.busy()) begin
@@ -388,6 +564,51 @@ module rate_switch_tb;
     ahb_wait();
     data = u_ahb.last_rdata;
   endtask
+
+`else
+  // Icarus takes no part select of a queue entry, as ahb_master uses, so single transfers are driven here.
+  int ahb_errors;
+
+  task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] data,
+                              output logic [31:0] rdata);
+    @(posedge ahb_drive);
+    hsel = 1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'b010;
+    do @(posedge ahb_sample); while (hreadyout !== 1'b1);
+    @(posedge ahb_drive);
+    hsel = 0;
+    htrans = 2'b00;
+    hwdata = write ? data : 32'h0;
+    do @(posedge ahb_sample); while (hreadyout !== 1'b1);
+    rdata = hrdata;
+    if (hresp !== 1'b0) begin
+      ahb_errors++;
+      $display("ERROR ahb (%0t): error response at address %h", $realtime, address);
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_transfer(address, 1, data, unused);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(address, 0, 32'h0, data);
+  endtask
+
+  initial begin
+    ahb_errors = 0;
+    hsel = 0;
+    haddr = '0;
+    htrans = '0;
+    hwrite = 0;
+    hsize = '0;
+    hwdata = '0;
+  end
+`endif
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge drive_clk);
@@ -408,11 +629,12 @@ module rate_switch_tb;
     rate_change_edge = -1;
     new_clock_edge = -1;
     switch_pending = 0;
-    if (u_checker0.outstanding() + u_checker1.outstanding() == 0) begin
-      fail("no request queued at the go");
+    if (outstanding(0) == 0 || outstanding(1) == 0) begin
+      fail("a channel had no request queued at the go");
     end
-    sre[0] = u_checker0.sre_count;
-    sre[1] = u_checker1.sre_count;
+    sre[0] = sre_count[0];
+    sre[1] = sre_count[1];
+    in_sequence = 1;
     ahb_write(ADDR_CTRL, {23'b0, 1'b1, 7'b0, target_lo});
 
     // the low window is the run of low ready signals that holds both SREs
@@ -428,7 +650,7 @@ module rate_switch_tb;
       end else if (low_start < 0) begin
         low_start = cycle;
       end
-      if (fall < 0 && u_checker0.sre_count != sre[0] && u_checker1.sre_count != sre[1]) begin
+      if (fall < 0 && sre_count[0] != sre[0] && sre_count[1] != sre[1]) begin
         if (low_start < 0) begin
           fail("SRE issued while a ready signal was high");
         end
@@ -444,6 +666,7 @@ module rate_switch_tb;
         end
       end
     end
+    in_sequence = 0;
     if (rise < 0) begin
       fail("the ports never became ready after the go");
       return;
@@ -476,6 +699,106 @@ module rate_switch_tb;
     end
   endtask
 
+  // A core reset of the minimum length once both channels are in self-refresh and the rate outputs
+  // have changed, while ck_core is about to change source. The reset keeps the new rate and the
+  // self-refresh state, so the block starts at low rate and each channel sends SRX before its PREA.
+  task automatic reset_in_sequence();
+    logic [31:0] status;
+    logic [31:0] control;
+    int sre[2];
+    int srx[2];
+    int waited;
+    int reset_edge;
+    bit switched_before;
+    real first_rise;
+    pending_set = file_set[1];
+    sre[0] = sre_count[0];
+    sre[1] = sre_count[1];
+    core_period = period_ns;
+    new_clock_edge = -1;
+    switch_pending = 1;
+    in_sequence = 1;
+    ahb_write(ADDR_CTRL, {23'b0, 1'b1, 7'b0, 1'b1});
+    waited = 0;
+    while (!(sre_count[0] != sre[0] && sre_count[1] != sre[1] && phy_rate_lo === 1'b1) && waited < 8000) begin
+      @(negedge sample_clk);
+      waited++;
+    end
+    if (waited >= 8000) begin
+      fail("the sequence before the core reset never reached the rate change");
+      return;
+    end
+    wait_cycles(3);
+    #0.37;
+
+    // reset
+    if (!dram_self_refresh[0] || !dram_self_refresh[1]) begin
+      fail("a channel was not in self-refresh when the core reset started");
+    end
+    switched_before = new_clock_edge >= 0;
+    pending_set = file_set[0];
+    pending_low_set = file_set[1];
+    core_rst_n = 0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1;
+    reset_edge = core_edges;
+    srx[0] = srx_count[0];
+    srx[1] = srx_count[1];
+    $display("core reset of %0.1f ns after the rate outputs changed, %0s", CORE_RESET_NS,
+             switched_before ? "after ck_core changed source" : "before ck_core changed source");
+
+    // startup at the kept rate
+    waited = 0;
+    while (!(req0_ready && req1_ready && wd0_ready && wd1_ready) && waited < 8000) begin
+      @(negedge sample_clk);
+      waited++;
+    end
+    in_sequence = 0;
+    if (waited >= 8000) begin
+      fail("the ports never became ready after the core reset");
+    end
+    if (!switched_before) begin
+      if (new_clock_edge < 0) begin
+        fail("ck_core did not change to ck_lo after the core reset");
+      end else if (new_clock_edge - reset_edge < 8) begin
+        fail($sformatf("ck_core changed source %0d edges after the core reset ended, at least 8 expected",
+                       new_clock_edge - reset_edge));
+      end else begin
+        $display("ck_core changed to ck_lo %0d edges after the core reset ended", new_clock_edge - reset_edge);
+      end
+    end
+    switch_pending = 0;
+    for (int c = 0; c < 2; c++) begin
+      if (srx_count[c] - srx[c] != 1) begin
+        fail($sformatf("ch%0d: %0d SRX between the core reset and ready, 1 expected", c, srx_count[c] - srx[c]));
+      end
+      if (dram_self_refresh[c]) begin
+        fail($sformatf("ch%0d: ready rose with the DRAM in self-refresh", c));
+      end
+    end
+    if (phy_rate_lo !== 1'b1 || slice_rate_lo !== 1'b1) begin
+      fail($sformatf("rate outputs %b and %b after a core reset that found low rate", phy_rate_lo, slice_rate_lo));
+    end
+    @(posedge probe[0]);
+    first_rise = $realtime;
+    @(posedge probe[0]);
+    if ($realtime - first_rise < 2.0 * period_ns - 0.01 || $realtime - first_rise > 2.0 * period_ns + 0.01) begin
+      fail($sformatf("ck_core period %0.3f ns after the core reset, the low-rate period is %0.3f ns",
+                     $realtime - first_rise, 2.0 * period_ns));
+    end
+    do begin
+      repeat (6) @(posedge ahb_drive);
+      ahb_read(ADDR_STATUS, status);
+    end while (status[1]);
+    if (status[0] != 1'b1) begin
+      fail("STATUS does not show low rate after the core reset");
+    end
+    ahb_read(ADDR_CTRL, control);
+    if (control !== 32'h1) begin
+      fail($sformatf("CTRL reads %h after the core reset, rate_req 1 was written", control));
+    end
+  endtask
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -486,10 +809,24 @@ module rate_switch_tb;
     drained[0] = 1;
     drained[1] = 1;
     watching = 0;
-    last_change = 0.0;
+    in_sequence = 0;
+    for (int p = 0; p < 2; p++) begin
+      last_change[p] = 0.0;
+      shortest_high[p] = 1.0e9;
+      shortest_low[p] = 1.0e9;
+      sequence_high[p] = 1.0e9;
+      sequence_low[p] = 1.0e9;
+      short_pulses[p] = 0;
+      reset_shortest[p] = 1.0e9;
+      accepted[p] = 0;
+      served[p] = 0;
+      total_served[p] = 0;
+      sre_count[p] = 0;
+      srx_count[p] = 0;
+      dram_self_refresh[p] = 0;
+      after_reset[p] = 1;
+    end
     last_rise = 0.0;
-    shortest_high = 1.0e9;
-    shortest_low = 1.0e9;
     longest_low = 0.0;
     core_edges = 0;
     core_period = 1.0;
@@ -503,6 +840,7 @@ module rate_switch_tb;
     // bring up with programmed sets
     read_timing("rate");
     pending_set = file_set[0];
+    pending_low_set = file_set[1];
     alternate_set = file_set[0];
     #(CORE_RESET_NS + 10.0);
     @(posedge ahb_drive);
@@ -520,25 +858,46 @@ module rate_switch_tb;
     u_source0.load("tests/cases/rate_ch0.hex");
     u_source1.load("tests/cases/rate_ch1.hex");
     source_enable = 1;
-    foreach (TARGETS[i]) begin
+    for (int i = 0; i < SWITCHES; i++) begin
       wait_cycles(120);
       switch_rate(TARGETS[i]);
     end
+    wait_cycles(120);
+    reset_in_sequence();
 
-    wait (u_source0.done() && u_source1.done() && drained[0] && drained[1]);
+    while (!(u_source0.done() && u_source1.done() && drained[0] && drained[1])) begin
+      @(posedge drive_clk);
+    end
     wait_cycles(40);
-    errors += u_checker0.error_count + u_checker1.error_count + u_ahb.error_count;
+`ifdef TRACE
+    errors += ahb_errors;
+`else
+    errors += u_ahb.error_count;
+    errors += u_checker0.error_count + u_checker1.error_count;
     if (u_checker0.outstanding() + u_checker1.outstanding() != 0) begin
       fail("requests never served");
     end
-    $display("shortest ck_core pulses: high %0.3f ns, low %0.3f ns, longest low %0.3f ns, limit %0.3f ns",
-             shortest_high, shortest_low, longest_low, min_pulse_ns);
-    $display("requests served: %0d and %0d", u_checker0.requests_served, u_checker1.requests_served);
+`endif
+    for (int p = 0; p < 2; p++) begin
+      $display("shortest ck_core pulses at the %0s: high %0.3f ns, low %0.3f ns, in rate sequences high %0.3f ns, %0s",
+               p ? "far register" : "switch output", shortest_high[p], shortest_low[p], sequence_high[p],
+               $sformatf("low %0.3f ns, %0d shorter than %0.3f ns", sequence_low[p], short_pulses[p], min_pulse_ns));
+      errors += short_pulses[p];
+    end
+    $display("shortest ck_core pulse during core reset: %0.3f ns at the switch output, %0.3f ns at the far register",
+             reset_shortest[0], reset_shortest[1]);
+    $display("longest low time of ck_core: %0.3f ns", longest_low);
+    $display("requests served: %0d and %0d, simulated time %0.1f ns", total_served[0], total_served[1], $realtime);
+`ifdef TRACE
+    $fclose(trace);
+    $display("bench errors: %0d, the checkers run on the trace", errors);
+`else
     if (errors == 0) begin
       $display("RATE SWITCH PASS");
     end else begin
       $display("RATE SWITCH FAIL: %0d errors", errors);
     end
+`endif
     $finish;
   end
 
@@ -550,3 +909,140 @@ module rate_switch_tb;
   end
 
 endmodule
+
+`else
+
+// checkers on the port trace of a netlist run
+module rate_switch_replay;
+
+  import pinyon_pkg::*;
+  import bench_pkg::*;
+
+  logic sample_clk;
+  logic core_rst_n;
+  logic hresetn;
+  logic rate_lo;
+  timing_set_t pending_set;
+  timing_set_t pending_low_set;
+  logic req_valid[2];
+  logic req_ready[2];
+  logic [63:0] req_data[2];
+  logic wd_valid[2];
+  logic wd_ready[2];
+  logic [255:0] wd_data[2];
+  logic [2:0] row_cmd[2];
+  logic [3:0] row_bank[2];
+  logic [16:0] row_addr[2];
+  logic [1:0] col_cmd[2];
+  logic [3:0] col_bank[2];
+  logic [8:0] col_addr[2];
+  logic [31:0] col_tag[2];
+  logic [255:0] wdata[2];
+  logic wdata_valid[2];
+
+  channel_checker #(.CHANNEL(0)) u_checker0 (
+    .sample_clk(sample_clk),
+    .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
+    .req_valid(req_valid[0]),
+    .req_ready(req_ready[0]),
+    .req_data(req_data[0]),
+    .wd_valid(wd_valid[0]),
+    .wd_ready(wd_ready[0]),
+    .wd_data(wd_data[0]),
+    .row_cmd(row_cmd[0]),
+    .row_bank(row_bank[0]),
+    .row_addr(row_addr[0]),
+    .col_cmd(col_cmd[0]),
+    .col_bank(col_bank[0]),
+    .col_addr(col_addr[0]),
+    .col_tag(col_tag[0]),
+    .wdata(wdata[0]),
+    .wdata_valid(wdata_valid[0]),
+    .rate_lo(rate_lo),
+    .pending_set(pending_set),
+    .pending_low_set(pending_low_set),
+    .alternate_set(pending_set),
+    .alternate_valid(1'b0),
+    .wait_limit(4096)
+  );
+
+  channel_checker #(.CHANNEL(1)) u_checker1 (
+    .sample_clk(sample_clk),
+    .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
+    .req_valid(req_valid[1]),
+    .req_ready(req_ready[1]),
+    .req_data(req_data[1]),
+    .wd_valid(wd_valid[1]),
+    .wd_ready(wd_ready[1]),
+    .wd_data(wd_data[1]),
+    .row_cmd(row_cmd[1]),
+    .row_bank(row_bank[1]),
+    .row_addr(row_addr[1]),
+    .col_cmd(col_cmd[1]),
+    .col_bank(col_bank[1]),
+    .col_addr(col_addr[1]),
+    .col_tag(col_tag[1]),
+    .wdata(wdata[1]),
+    .wdata_valid(wdata_valid[1]),
+    .rate_lo(rate_lo),
+    .pending_set(pending_set),
+    .pending_low_set(pending_low_set),
+    .alternate_set(pending_set),
+    .alternate_valid(1'b0),
+    .wait_limit(4096)
+  );
+
+  integer trace;
+  string trace_name;
+  real when;
+  int fields;
+  int cycles;
+  int errors;
+
+  initial begin
+    sample_clk = 0;
+    cycles = 0;
+    if (!$value$plusargs("trace=%s", trace_name)) begin
+      trace_name = "rate_switch.trace";
+    end
+    trace = $fopen(trace_name, "r");
+    if (trace == 0) begin
+      $display("RATE SWITCH FAIL: no trace %0s", trace_name);
+      $finish;
+    end
+    fields = $fscanf(trace, "%f %b %b %b %h %h", when, core_rst_n, hresetn, rate_lo, pending_set, pending_low_set);
+    while (fields == 6) begin
+      for (int c = 0; c < 2; c++) begin
+        fields = $fscanf(trace, " %b %b %h %b %b %h %h %h %h %h %h %h %h %h %b", req_valid[c], req_ready[c], req_data[c],
+                         wd_valid[c], wd_ready[c], wd_data[c], row_cmd[c], row_bank[c], row_addr[c], col_cmd[c],
+                         col_bank[c], col_addr[c], col_tag[c], wdata[c], wdata_valid[c]);
+        if (fields != 15) begin
+          $display("RATE SWITCH FAIL: trace line %0d is short", cycles + 1);
+          $finish;
+        end
+      end
+      if (when > $realtime) begin
+        #(when - $realtime);
+      end
+      sample_clk = 1;
+      #0.01;
+      sample_clk = 0;
+      cycles++;
+      fields = $fscanf(trace, "%f %b %b %b %h %h", when, core_rst_n, hresetn, rate_lo, pending_set, pending_low_set);
+    end
+    errors = u_checker0.error_count + u_checker1.error_count;
+    if (u_checker0.outstanding() + u_checker1.outstanding() != 0) begin
+      $display("ERROR requests never served: %0d and %0d", u_checker0.outstanding(),
+               u_checker1.outstanding());
+      errors++;
+    end
+    $display("checkers on %0d cycles: %0d and %0d requests served, %0d errors", cycles,
+             u_checker0.requests_served, u_checker1.requests_served, errors);
+    $finish;
+  end
+
+endmodule
+
+`endif
