@@ -111,3 +111,13 @@ reached, and overflow is the global router's.
      - router 0 after its twelfth pass; sign-off routing and DRC faults, see the record
      - 61,996 synthesized, 184 scan_en buffers added
      - 22,444
+   * - 10 depth 32, flow fixes
+     - b0496aa RTL, 6f67ade flow
+     - detailed route, stopped at its third pass
+     - +12.06 after the tree, -48.21 before and +11.16 after repair at global route (estimates)
+     - 0
+     - +9.85 after the tree, -0.29 after global route
+     - 0 (global route)
+     - 43,418 router violations after the first pass, 14,247 after the second
+     - 62,092 placed
+     - 22,444

@@ -10,36 +10,59 @@ glitch-free clock switch moves the block between full rate (ck_hi,
 937.5 MHz) and low rate (ck_lo, 468.75 MHz) while both channels are in
 self-refresh.
 
-![routed layout](runs/routed.png)
+![placement by unit, run 09](runs/09_placement.png)
 
-The design is **not signed off**. The frozen RTL is routed to GDS (run 09)
-and the whole sign-off has run on it in full_rate, low_rate and scan_shift
-at SS and FF (TT for power): it ends SIGNOFF OPEN, every miss on the pending
-list. Setup misses 937.5 MHz by 71.9 ps at SS on extracted wires, hold
-misses at FF and in scan_shift, and the routing, DRC, LVS, power, IR,
-parasitics, clock-slew and electrical checks have open items (see the table
-and Open items).
+The picture is run 09's final database with the power straps hidden: the 10
+SRAMs in blue, each channel's window, selector, ingress and command encoder,
+the AHB block and the clock switch in colour (scripts/pictures.tcl; the
+congestion map and the clock tree are beside it in runs/).
+
+The design is **not signed off**. The last whole sign-off ran on run 09 (the
+frozen RTL, b0496aa) and ended SIGNOFF OPEN. Run 11, the first run of the
+RTL with the DR-17 change and of the flow fixes that run 09 called for, has
+reached detailed route; it has no sign-off yet (see Status).
 
 ## Status
 
-Closed: the trial netlist (the specification, review table, reference and
-Murphi models, full RTL, self-checking bench, mode constraints and the flow
-through placement).
+Closed: the trial netlist, and the first full pass (run 09: the frozen RTL
+routed to GDS, the whole sign-off in every mode at SS and FF).
 
-Open: the first full pass. Scan (16 chains), the clock tree, routing to GDS,
-the hand-off views, the whole sign-off in every mode and corner, the
-project's own checks on the final netlist, coverage in CI and RTL freeze
-have landed; the misses that they show are open. Figures come from run 09
-(runs/09_route_scan_en.rst) at commit 5869366 unless the table says
-otherwise.
+Open: closure to SIGNOFF PASS, and the rate switch with routed delays, the
+hand-off views, the integration notes and release 1.0.
+
+Landed for closure, each with its record in runs/:
+
+- DR-17 is fixed in the RTL (50551e2): a core reset alone keeps the rate, the
+  clock switch and each channel's self-refresh state, and only a system reset
+  (hresetn low during a core reset) clears them. The change was reviewed, and
+  the review's findings DR-21 to DR-26 are in doc/design_review.rst. Bench
+  cases cover a core reset at low rate in mid-traffic and one in each step of
+  a rate sequence.
+- Flow: port buffers without brackets, test_mode and scan_en buffered after
+  the tree, padding of the dense cells, wire figures fitted to run 09's
+  extraction with measured setup margins, a trimmed clock tree, and an ECO
+  stage whose repair runs on the routed database (behind ECO_REPAIR until
+  one round has finished).
+- scan_shift constraints by cause: resets held inactive, each interface timed
+  against its own tree, hold exceptions on the functional crossings with an
+  assertion in the shift simulation.
+- Hand-off views per mode and corner, a checked LEF abstract, a comparison of
+  the views against flat timing, and doc/integration.rst.
+- The rate switch on the final netlist with SDF at SS and FF.
+- The selector's Murphi model follows the RTL; mutant 90 is proved
+  equivalent by a committed proof (`make proofs`).
+
+Figures come from run 09 (commit 5869366, records ad1cb0e) unless the table
+names another run.
 
 ## RTL freeze
 
-The RTL is frozen at b0496aa with WINDOW_DEPTH 32: 61,996 synthesized cells
-with 10,630 flip-flops. At 53% starting utilization the outline is a die of
-128.682 x 179.550 um and a core of 126.522 x 177.390 um (1.40 to 1). doc/plan.rst
-gives the derivation. A later RTL change needs a reason from a report, a
-review or a failing test, recorded in runs/.
+The RTL was frozen at b0496aa with WINDOW_DEPTH 32 (61,996 synthesized cells
+with 10,630 flip-flops). At 53% starting utilization the outline is a die of
+128.682 x 179.550 um and a core of 126.522 x 177.390 um (1.40 to 1).
+doc/plan.rst gives the derivation. One change has been made since, for review
+finding DR-17, with its reason in runs/11_dr17_wire_rc.rst; it synthesizes
+to 60,292 cells with 10,635 flip-flops.
 
 ## Targets and results
 
@@ -48,30 +71,34 @@ rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup -71.9 ps at SS on extracted wires (122 endpoints); +6.94 ps had been estimated at global route | run 09 sign-off, 5869366 |
+| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup -71.9 ps at SS on extracted wires (122 endpoints) | run 09 sign-off, 5869366 |
 | low rate | 468.75 MHz | setup met at SS and FF | run 09 sign-off |
-| hold | 8 ps uncertainty, at SS and FF | -8.5 ps at FF in full_rate and low_rate (5 endpoints, on a net without parasitics); scan_shift -106 ps at SS (155 endpoints) | run 09 sign-off |
-| routing, DRC, LVS | no fault | router 0 after 12 passes; sign-off routing, DRC (47 of 234 windows) and LVS pass all items | run 09 sign-off, 5869366 |
-| placed cells | about 50,000 | 61,996 synthesized at WINDOW_DEPTH 32, 66,475 placed with taps, tree, hold and scan_en buffers | run 08, run 09 |
+| hold | 8 ps uncertainty, at SS and FF | -8.5 ps at FF in full_rate and low_rate (on a net without parasitics); scan_shift -106 ps at SS, and +24.8 ps at SS / -4.8 ps at FF with the scan_shift constraints of d49482a (own STA on run 09's netlist) | run 09 sign-off; d49482a |
+| routing, DRC, LVS | no fault | router 0 after 12 passes; sign-off routing, DRC (47 of 234 windows) and LVS pass | run 09 sign-off |
+| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 61,996 synthesized, 66,475 placed | run 09 |
 | SLVT share | at most 25% of cells | 11.1% of 66,475 | run 09, check_vt.py |
-| starting utilization | 53% | 52.9% | run 08 |
-| outline | 1.4 to 1, height to width | die 128.682 x 179.550 um, core 126.522 x 177.390 um | run 08 |
+| starting utilization | 53% | 52.9% | run 08; run 11 52.9% |
+| outline | 1.4 to 1, height to width | die 128.682 x 179.550 um (23,104.9 um2) | run 08 |
 | ck_core skew | at most 80 ps | 58.8 ps at SS in full_rate and low_rate, extracted | run 09, check_clock.tcl |
 | ck_core insertion | at most 350 ps | 380.3 ps (full_rate) and 377.8 ps (low_rate) at SS, extracted (miss) | run 09, check_clock.tcl |
-| static IR drop | at most 3% per rail | not measured: the power run stops on the port buffers' bracket names | run 09 sign-off |
+| static IR drop | at most 3% per rail | not measured: the power run stopped on the port buffers' bracket names | run 09 sign-off |
 | throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 09 sign-off (bench) |
 | row-hit read latency | at most 6 cycles | 5 | run 09 sign-off (bench) |
-| rate switch | no ck_core pulse under 533 ps, nothing lost or reordered | shortest pulse 0.533 ns, 1,000 of 1,000 requests in order on each channel, on the RTL and on the final netlist (Liberty functions, no delays) | run 09, tests/run_rate_switch.py |
-| scan shift | every chain shifts | 16 chains, 200 bits each, no error, on the final netlist (Liberty functions, no delays) | run 09, tests/scan_shift |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | run 09 sign-off |
+| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 968 requests, with a core reset inside a sequence | 7dfa38c, tests/run_rate_switch.py |
+| rate switch, final netlist with SDF | as above | nothing lost or reordered at SS and FF; every full-rate low phase under 533 ps: 0.491 ns at the latest register at SS, 0.524 ns at FF (miss, duty-cycle distortion of the clock path) | run 09 netlist, 7dfa38c |
+| scan shift | every chain shifts | 16 chains, no error, on run 09's final netlist; the new SE check has not finished a run | run 09, tests/scan_shift |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is proved equivalent (`make proofs`) | run 09 sign-off; f12d15c |
 | coverage | 90% of lines and branches | 98.9% of lines, 97.9% of branches | run 09 sign-off |
 | gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 09 sign-off |
-| sign-off | SIGNOFF PASS in three modes at SS and FF | SIGNOFF FAIL: routing, drc and lvs only on pending rows left from before the route (removed); open: power, ir, parasitics, slack, clocks, electrical; runs/signoff.csv from that run | run 09, 5869366 |
+| sign-off | SIGNOFF PASS in three modes at SS and FF | SIGNOFF OPEN: power, ir, parasitics, slack, clocks, electrical | run 09 |
 
 ## Documents
 
-- doc/plan.rst: the plan, with clocking, floorplan and budgets
-- doc/interface.rst: ports, formats, commands, rules and registers, for verification
+- doc/plan.rst: the plan, with clocking, floorplan, budgets, the cell count
+  per unit and the clock insertion budget
+- doc/interface.rst: ports, formats, commands, rules, registers and resets,
+  for verification
+- doc/integration.rst: what chip integration needs to place and time the block
 - doc/design_review.rst: review findings and what covers each
 - doc/models.rst: the Murphi models of the scheduling protocol
 - runs/: the table of runs and a record of each run that decided something
@@ -83,19 +110,21 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, `signoff run signoff/pinyon_sched.toml
---only lock,design,bench,mutants,coverage`, the flow through global placement
-with its constraint and floorplan checks, and `signoff run --early` on the
-placed database. Other targets:
+--only lock,design,bench,mutants,coverage`, the rate switch on the RTL, the
+flow through global placement with its constraint and floorplan checks, and
+`signoff run --early` on the placed database. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow, each stage redone when its inputs' content changes |
 | `make scan`, `make cts`, `make route`, `make eco`, `make gds` | scan stitching, the clock tree, global and detailed route, the ECO stage on the routed database, the GDS |
-| `make handoff` | GDS, LEF, Liberty for SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
+| `make handoff` | GDS, LEF abstract, Liberty per mode at SS, TT and FF, netlists with and without physical cells, SPEF per corner, the SDC of each mode, and the views against flat timing |
 | `make signoff` | every level from the checkout, the whole sign-off run and the project's own checks |
+| `make rate-switch`, `make rate-switch-delays` | the rate switch on the RTL; on the final netlist with SDF at SS and FF |
+| `make proofs` | the proof that mutant 90 is equivalent |
+| `make pictures` | placement by unit, global-route congestion and the clock tree of the final database |
 | `make model` | the Murphi models (outside CI; installs the Debian package rumur if it is missing) |
 | `make bench` | the testbench on the RTL through signoff |
-| `make rate-switch` | the rate-switch simulation on the RTL |
 | `make xcheck` | the four-state Icarus simulation after reset |
 
 Builds go to `build/`, which may be a link to a cache folder.
@@ -103,10 +132,13 @@ Builds go to `build/`, which may be a link to a cache folder.
 ## Tools
 
 The project needs `signoff` (the sign-off command, version 1.6d), OpenROAD
-with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout, Python 3.11 with pytest (installed by `.ci/run`
-from PyPI), and rumur for `make model`. The only kit is ASAP7 from
+with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, SymbiYosys,
+Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest (installed by
+`.ci/run` from PyPI), and rumur for `make model`. The only kit is ASAP7 from
 `$FLOW_HOME/platforms/asap7`, of which no file is copied here.
+
+Of the statement of work's own checks, flat timing across a hierarchy does
+not apply: the block is one flat level.
 
 ## Open items
 
@@ -116,17 +148,19 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| setup and hold | full_rate -71.9 ps at SS; hold at FF and in scan_shift (see table). The ECO repair does not run on the routed database (RSZ-0074, a crash in its VT swap, 2.6 million router faults on the patch; runs/09_route_scan_en.rst), so it is off behind ECO_REPAIR |
-| power, IR, parasitics | the port buffers are named scan_in[N]_buffer; with the brackets, 32 nets lose their parasitics and the power run stops |
-| test_mode | held by case analysis in every mode, so no repair buffered it: the clock gates' SE pins see up to 1.59 ns of slew (electrical) |
-| clock-pin slew | 62.1 ps at TT on 2 of 10,632 pins against 60 |
-| ck_core insertion | 380.3 ps from the ck_hi pin at SS against 350 ps on extracted wires (run 09). The switch, the test mux and a port buffer take about 130 ps before the root, and the tree about seven buffer levels plus a clock gate (run 07) |
-| cell count | 61,996 synthesized cells at the smallest WINDOW_DEPTH, about a quarter above the planned 50,000 before taps and buffers |
-| tool: OpenROAD setup repair | the VT swap move crashes repair_timing after the tree (signal 11 in RepairSetup::setupMoveSequence), so the route and ECO stages repair without it |
-| core reset alone at low rate or inside a rate sequence (DR-17) | not fixed: the rate and self-refresh state are cleared with the ck_core domain |
-| hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification now requires IDLE during reset, as AHB-Lite does |
-| Murphi selector model | it checks the oldest-entry rule for the aged close request, while the RTL raises it for an aged miss with no older hit in the channel, and it models the bank state without the RTL's one-cycle-late update |
-| bench cases | some timing sets of the random and fast cases have tWR not above WL, which the specification requires of software |
-| surviving mutant 90 | the saturation of the direction wait counter: other_wait plus hold_count never exceeds 255 and a wait of 255 always forces the direction change, so no input reaches it (proved by k-induction on a copy of the selector, outside the repository) |
+| setup | full_rate -71.9 ps at SS on run 09's extracted wires. The global-route estimate was 79 ps optimistic; the fitted wire figures and margins (runs/10_rc_correlation.rst) and the ECO repair (+5.1 ps before its patch route on run 09) are the fixes, not yet measured on a routed run |
+| power, IR, parasitics | the port buffers are named without brackets since 6f67ade; no sign-off run has read such a database yet |
+| test_mode, clock-pin slew | test_mode is buffered after the tree since 6f67ade; the builder does not hold the 45 ps clock-path limit, so the leaf clusters are smaller in run 11 |
+| ck_core insertion | 380.3 ps in run 09; the trimmed tree of run 11 estimates about 25 ps less, about 6 ps over the limit (doc/plan.rst, Clock insertion budget) |
+| rate switch with delays | every full-rate low phase of ck_core is 9 to 42 ps under 533 ps on run 09's netlist, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse |
+| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on the routed database of run 09 with the SS views alone and no parasitics, and also in the flow's own settings; `-skip_vt_swap -skip_crit_vt_swap` avoids it |
+| ECO patch route | the repair runs on the routed database, but no patch route has finished a round (its first pass covers the whole die) |
+| scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
+| hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
-| CI time | the last landing's CI took 1,165 s, within 20 minutes |
+| bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped at low rate or in self-refresh is not covered; CI runs one seed |
+| view models | the Liberty views carry no OCV and no earliest clock-to-output, so hold on block outputs must be timed flat (doc/integration.rst) |
+
+## Releases
+
+None yet. Release 1.0 waits for a whole `make signoff` from a clean checkout.
