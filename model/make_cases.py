@@ -103,6 +103,9 @@ TIMING_CASES = {
     # and tRFCpb near the reset values, so that each of them can bind the PREA after a core reset
     "steps": (replace(FAST, t_ras=80, t_wr=20, t_rfcpb=60, t_xs=64, t_ckesr=120),
               replace(FAST_LOW, t_ras=40, t_wr=10, t_rfcpb=30, t_xs=32, t_ckesr=60)),
+    # tRAS and tXS far above tWR and tRFCpb, so that a core reset just after an ACT shows which of
+    # them sets the wait before the startup PREA
+    "startup": (replace(FAST, t_ras=120, t_xs=100), FAST_LOW),
     "random1": (replace(FAST, wl=0, postpone=0, t_rrd=0), FAST_LOW),
     "random2": (replace(FAST, t_rcd=9, t_faw=20, t_rtw=7, t_wtr=6, wl=11, t_wr=12, t_refi=200),
                 replace(FAST_LOW, t_rcd=4, t_rp=3, wl=6, t_wr=7, t_refi=90, postpone=5)),

@@ -1171,6 +1171,7 @@ module pinyon_sched_tb;
   task automatic test_resets();
     bit step_targets[12];
     logic [31:0] status;
+    bit reached;
     start("fast", 1);
     for (int c = 0; c < 2; c++) begin
       random_stream(c, 1400, 4, 40, 15, 30);
@@ -1325,6 +1326,37 @@ module pinyon_sched_tb;
     expect_register(ADDR_CTRL, 32'h0);
     wait_hclk(8);
     expect_register(ADDR_STATUS, 32'h4);
+    wait_served(24, 4000);
+    case_end();
+    run_traffic(30000);
+
+    // An ACT reaches the pins of channel 0 in the cycle before core_rst_n falls. The startup set
+    // has tRAS far above tWR and tRFCpb, so only a startup wait that includes tRAS keeps the PREA
+    // legal for the open bank.
+    read_timing("startup");
+    program_timing();
+    rate_sequence(0, file_set[0], 0);
+    for (int c = 0; c < 2; c++) begin
+      random_stream(c, 200, 64, 30, 0, 10);
+    end
+    wait_cycles(100 + random_below(40));
+    case_begin("core reset just after an ACT");
+    reached = 0;
+    for (int i = 0; i < 2000 && !reached; i++) begin
+      @(negedge sample_clk);
+      #0.001;
+      reached = phy0_row_cmd === ROW_ACT;
+    end
+    if (!reached) begin
+      fail("stimulus: no ACT on channel 0 before the core reset");
+    end
+    kept_state_reset(32'h0, CORE_RESET_NS);
+    if (reset_rate_lo !== 1'b0 || reset_self_refresh[0] || reset_self_refresh[1]) begin
+      fail("stimulus: the core reset did not find both DRAMs active at full rate");
+    end
+    for (int c = 0; c < 2; c++) begin
+      random_stream(c, 40, 4, 35, 30, 20);
+    end
     wait_served(24, 4000);
     case_end();
     run_traffic(30000);
