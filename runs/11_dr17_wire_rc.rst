@@ -76,3 +76,91 @@ With the fitted figures the global-route estimate no longer flatters the
 placed design: setup before repair read +5.35 ps where run 10 read -48.21
 with the platform's figures, and the repair reached +31.44 ps of its 50 ps
 margin.
+
+Detailed route
+--------------
+
+Detailed route ran on 14 threads and reached no violation after its
+eleventh pass, in 1 hour 52 minutes with a peak of 30.6 GB (run 09: 3 hours
+3 minutes). The late passes no longer sat on one or two threads for ten
+minutes each:
+
+.. code-block:: text
+
+   pass   violations   elapsed
+      0       42,149     18:46
+      1       13,797     25:27
+      2       12,794     20:48
+      3        1,107     13:07
+      4          176      5:29
+      5           71      3:46
+      6           29      5:58
+      7           13      4:20
+      8            5      2:07
+      9-10         5      2:08
+     11            0     10:16
+
+The ECO stage passed the routed database through (ECO_REPAIR unset). Its own
+extraction read setup +27.35 ps at SS and hold -1.88 ps at FF.
+
+Sign-off
+--------
+
+The whole sign-off ran on the database of commit 77d83ce (flow as efe29fd,
+records later), on 12 cores in 24 minutes, and ended SIGNOFF FAIL with 21
+checks passing. power and parasitics failed only because their pending rows
+from run 09 had nothing left to fail (removed); goals failed on the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 09
+     - run 11
+   * - setup, full_rate SS
+     - -71.9 ps (122 endpoints)
+     - met in every mode and corner
+   * - hold
+     - -8.5 ps FF; scan_shift -106 ps SS
+     - -6.9 ps FF (112 input-port endpoints), -1.1 SS, -2.4 TT; scan_shift -3.3 ps FF
+   * - parasitics
+     - 32 nets without
+     - pass
+   * - power
+     - stopped on bracket names
+     - 101.6 mW at TT, 81.5 of it the SRAMs' stated power (estimate)
+   * - static IR drop
+     - not run
+     - 3.08% VDD, 3.13% VSS at the east line SRAM u_channel0.g_line_ram[3]
+   * - clock-pin slew at TT
+     - 62.1 ps on 2 pins
+     - 68.0 ps on u_clock_switch.u_enable_hi/CLK alone
+   * - electrical
+     - 1.59 ns on 239 test_mode pins
+     - 0.343 ns against 0.32 on 8 pins
+   * - routing, DRC, LVS, gatesim, equiv, rtl, crossings, mutants, coverage
+     - pass
+     - pass
+   * - outline
+     - 23,104.9 um2
+     - 22,704 um2 (miss)
+
+Own checks on the final database: ck_core insertion 358.2 ps in full_rate and
+355.8 ps in low_rate at SS against 350, skew 76.2 ps against 80 (check_clock.tcl);
+SLVT 10.8% of 65,523 cells.
+
+Faults found
+------------
+
+- The outline: flow/floorplan.tcl still derives the die from the synthesized
+  area at 53%, and the DR-17 RTL synthesized 1,700 cells smaller, so the die
+  came out 127.602 x 177.930 um against the frozen 128.682 x 179.550 um. The
+  floorplan must take the frozen figures.
+- The switch's enable register u_enable_hi hangs on the ck_hi net ahead of
+  the tree with 68.0 ps of slew at TT.
+- Hold at the input ports misses by up to 6.9 ps at FF; the ECO repair has
+  not finished a patch route.
+
+Not run on run 11: the hand-off views, the rate switch with delays, the scan
+shift simulation and the pictures other than the placement
+(runs/11_placement.png).

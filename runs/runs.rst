@@ -121,3 +121,13 @@ reached, and overflow is the global router's.
      - 43,418 router violations after the first pass, 14,247 after the second
      - 62,092 placed
      - 22,444
+   * - 11 depth 32, DR-17 RTL
+     - 50551e2 RTL, efe29fd flow
+     - GDS and whole sign-off (SIGNOFF FAIL: goals; open ir, slack, clocks, electrical)
+     - +27.35 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - -6.9 at FF (112 input-port endpoints); scan_shift -3.3 at FF
+     - 0 (global route)
+     - router 0 after its eleventh pass (1 h 52 min); sign-off routing, DRC and LVS pass
+     - 60,292 synthesized, 65,523 placed
+     - 22,049 (outline missed, see the record)
