@@ -10,17 +10,20 @@ glitch-free clock switch moves the block between full rate (ck_hi,
 937.5 MHz) and low rate (ck_lo, 468.75 MHz) while both channels are in
 self-refresh.
 
-![placement by unit, run 09](runs/09_placement.png)
+![placement by unit, run 11](runs/11_placement.png)
 
-The picture is run 09's final database with the power straps hidden: the 10
+The picture is run 11's final database with the power straps hidden: the 10
 SRAMs in blue, each channel's window, selector, ingress and command encoder,
 the AHB block and the clock switch in colour (scripts/pictures.tcl; the
 congestion map and the clock tree are beside it in runs/).
 
-The design is **not signed off**. The last whole sign-off ran on run 09 (the
-frozen RTL, b0496aa) and ended SIGNOFF OPEN. Run 11, the first run of the
-RTL with the DR-17 change and of the flow fixes that run 09 called for, has
-reached detailed route; it has no sign-off yet (see Status).
+The design is **not signed off**. The last whole sign-off ran on run 11 (the
+RTL with the DR-17 change, flow of efe29fd, database at 77d83ce) and ended
+SIGNOFF FAIL: setup is met in every mode and corner, and routing, DRC, LVS,
+power and parasitics pass, but the outline came out smaller than the frozen
+one, hold misses by up to 6.9 ps at FF, IR drop is 3.13% against 3%, one
+clock pin and 8 signal pins miss their slew limits, and ck_core insertion is
+358.2 ps against 350 (see Open items).
 
 ## Status
 
@@ -52,8 +55,8 @@ Landed for closure, each with its record in runs/:
 - The selector's Murphi model follows the RTL; mutant 90 is proved
   equivalent by a committed proof (`make proofs`).
 
-Figures come from run 09 (commit 5869366, records ad1cb0e) unless the table
-names another run.
+Figures come from run 11 (runs/11_dr17_wire_rc.rst; database at 77d83ce,
+records 38c846b) unless the table names another run.
 
 ## RTL freeze
 
@@ -71,26 +74,27 @@ rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup -71.9 ps at SS on extracted wires (122 endpoints) | run 09 sign-off, 5869366 |
-| low rate | 468.75 MHz | setup met at SS and FF | run 09 sign-off |
-| hold | 8 ps uncertainty, at SS and FF | -8.5 ps at FF in full_rate and low_rate (on a net without parasitics); scan_shift -106 ps at SS, and +24.8 ps at SS / -4.8 ps at FF with the scan_shift constraints of d49482a (own STA on run 09's netlist) | run 09 sign-off; d49482a |
-| routing, DRC, LVS | no fault | router 0 after 12 passes; sign-off routing, DRC (47 of 234 windows) and LVS pass | run 09 sign-off |
-| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 61,996 synthesized, 66,475 placed | run 09 |
-| SLVT share | at most 25% of cells | 11.1% of 66,475 | run 09, check_vt.py |
-| starting utilization | 53% | 52.9% | run 08; run 11 52.9% |
-| outline | 1.4 to 1, height to width | die 128.682 x 179.550 um (23,104.9 um2) | run 08 |
-| ck_core skew | at most 80 ps | 58.8 ps at SS in full_rate and low_rate, extracted | run 09, check_clock.tcl |
-| ck_core insertion | at most 350 ps | 380.3 ps (full_rate) and 377.8 ps (low_rate) at SS, extracted (miss) | run 09, check_clock.tcl |
-| static IR drop | at most 3% per rail | not measured: the power run stopped on the port buffers' bracket names | run 09 sign-off |
+| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +27.35 ps at SS on extracted wires; met in every mode and corner (run 09: -71.9 ps) | run 11 sign-off |
+| low rate | 468.75 MHz | setup met at SS and FF | run 11 sign-off |
+| hold | 8 ps uncertainty, at SS and FF | -6.9 ps at FF (112 input-port endpoints), -1.1 ps at SS, -2.4 ps at TT; scan_shift -3.3 ps at FF (run 09: -106 ps at SS) | run 11 sign-off |
+| routing, DRC, LVS | no fault | router 0 after 11 passes in 1 h 52 min; sign-off routing, DRC (47 of 234 windows) and LVS pass | run 11 sign-off |
+| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,292 synthesized, 65,523 placed | run 11 |
+| SLVT share | at most 25% of cells | 10.8% of 65,523 | run 11, check_vt.py |
+| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 127.602 x 177.930 um (22,704 um2): miss, the floorplan derived it from the smaller synthesis | run 11 sign-off (goals) |
+| ck_core skew | at most 80 ps | 76.2 ps at SS in full_rate and low_rate, extracted | run 11, check_clock.tcl |
+| ck_core insertion | at most 350 ps | 358.2 ps (full_rate) and 355.8 ps (low_rate) at SS, extracted (miss; run 09: 380.3) | run 11, check_clock.tcl |
+| clock-pin slew | at most 60 ps | 68.0 ps at TT on u_clock_switch.u_enable_hi/CLK alone (miss) | run 11 sign-off |
+| static IR drop | at most 3% per rail | 3.08% VDD, 3.13% VSS at the east line SRAM (miss, estimate) | run 11 sign-off |
+| power | reported | 101.6 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure (estimate) | run 11 sign-off |
 | throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 09 sign-off (bench) |
 | row-hit read latency | at most 6 cycles | 5 | run 09 sign-off (bench) |
 | rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 968 requests, with a core reset inside a sequence | 7dfa38c, tests/run_rate_switch.py |
 | rate switch, final netlist with SDF | as above | nothing lost or reordered at SS and FF; every full-rate low phase under 533 ps: 0.491 ns at the latest register at SS, 0.524 ns at FF (miss, duty-cycle distortion of the clock path) | run 09 netlist, 7dfa38c |
-| scan shift | every chain shifts | 16 chains, no error, on run 09's final netlist; the new SE check has not finished a run | run 09, tests/scan_shift |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is proved equivalent (`make proofs`) | run 09 sign-off; f12d15c |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.9% of branches | run 09 sign-off |
-| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 09 sign-off |
-| sign-off | SIGNOFF PASS in three modes at SS and FF | SIGNOFF OPEN: power, ir, parasitics, slack, clocks, electrical | run 09 |
+| scan shift | every chain shifts | 16 chains, no error, on run 09's final netlist; not run on run 11; the new SE check has not finished a run | run 09, tests/scan_shift |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 11 sign-off |
+| coverage | 90% of lines and branches | pass | run 11 sign-off |
+| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 11 sign-off |
+| sign-off | SIGNOFF PASS in three modes at SS and FF | SIGNOFF FAIL: goals (outline); open ir, slack, clocks, electrical; power and parasitics failed only on stale pending rows, now removed; runs/signoff.csv | run 11 |
 
 ## Documents
 
@@ -148,10 +152,12 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| setup | full_rate -71.9 ps at SS on run 09's extracted wires. The global-route estimate was 79 ps optimistic; the fitted wire figures and margins (runs/10_rc_correlation.rst) and the ECO repair (+5.1 ps before its patch route on run 09) are the fixes, not yet measured on a routed run |
-| power, IR, parasitics | the port buffers are named without brackets since 6f67ade; no sign-off run has read such a database yet |
-| test_mode, clock-pin slew | test_mode is buffered after the tree since 6f67ade; the builder does not hold the 45 ps clock-path limit, so the leaf clusters are smaller in run 11 |
-| ck_core insertion | 380.3 ps in run 09; the trimmed tree of run 11 estimates about 25 ps less, about 6 ps over the limit (doc/plan.rst, Clock insertion budget) |
+| outline | the floorplan derives the die from the synthesized area, so the DR-17 RTL's smaller synthesis gave a smaller die than the frozen one; the floorplan must take the frozen figures (next run) |
+| hold | up to -6.9 ps at FF on input ports (run 11); the ECO repair that would take it has not finished a patch route |
+| IR drop | 3.13% at the east line SRAM column; the grid there needs deriving from the measured current |
+| slew | 68.0 ps at TT on the switch's enable register u_enable_hi, which hangs on ck_hi ahead of the tree; 0.343 ns against 0.32 on 8 signal pins |
+| ck_core insertion | 358.2 ps in run 11 after trimming the tree (380.3 in run 09); the window field gates sit behind two delay buffers that balance them against the ingress and write-data gates (doc/plan.rst, Clock insertion budget) |
+| hand-off on run 11 | the views, the rate switch with delays and the scan shift simulation ran on run 09's database, not yet on run 11's |
 | rate switch with delays | every full-rate low phase of ck_core is 9 to 42 ps under 533 ps on run 09's netlist, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse |
 | tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on the routed database of run 09 with the SS views alone and no parasitics, and also in the flow's own settings; `-skip_vt_swap -skip_crit_vt_swap` avoids it |
 | ECO patch route | the repair runs on the routed database, but no patch route has finished a round (its first pass covers the whole die) |
