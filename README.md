@@ -80,6 +80,7 @@ rest on the SRAMs' typical-only views and are estimates.
 | routing, DRC, LVS | no fault | router 0 after 11 passes in 1 h 52 min; sign-off routing, DRC (47 of 234 windows) and LVS pass | run 11 sign-off |
 | placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,292 synthesized, 65,523 placed | run 11 |
 | SLVT share | at most 25% of cells | 10.8% of 65,523 | run 11, check_vt.py |
+| starting utilization | 53% | 52.9% | run 11, check_floorplan.py |
 | outline | die 128.682 x 179.550 um, fixed at RTL freeze | 127.602 x 177.930 um (22,704 um2): miss, the floorplan derived it from the smaller synthesis | run 11 sign-off (goals) |
 | ck_core skew | at most 80 ps | 76.2 ps at SS in full_rate and low_rate, extracted | run 11, check_clock.tcl |
 | ck_core insertion | at most 350 ps | 358.2 ps (full_rate) and 355.8 ps (low_rate) at SS, extracted (miss; run 09: 380.3) | run 11, check_clock.tcl |
