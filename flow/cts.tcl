@@ -105,6 +105,14 @@ foreach {gate port} {u_clock_switch.u_gate_hi ck_hi u_clock_switch.u_gate_lo ck_
   $pin disconnect
   $pin connect $level_one
   puts "$gate from [$level_one getName]"
+  # The gate's enable register, clocked on the falling edge, takes the same net as the gate, beside which it
+  # stands. On the tree of the switch's other registers, whose leaves reach the reset synchronizers at the north
+  # edge, u_enable_hi/CLK read 68.0 ps of slew at TT in run 11 against 60.
+  set enable [string map {u_gate u_enable} $gate]
+  set clock_pin [[$block findInst $enable] findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $level_one
+  puts "$enable from [$level_one getName]"
 }
 
 # The builder pads the register tree at the root with delay buffers to match its estimate of the gates' depth,
@@ -309,7 +317,9 @@ repair_timing -setup -setup_margin 60 -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # buffer pruning would drop them again as slow
 set_opt_config -disable_buffer_pruning true
-repair_timing -hold -hold_margin 10 -verbose
+# Run 11 met hold at the tree and at global route with 10 ps of margin and missed it by 6.9 ps at FF on extracted
+# wires, at the input ports (runs/11_dr17_wire_rc.rst), so the margin is 20 here and 25 at global route.
+repair_timing -hold -hold_margin 20 -verbose
 detailed_placement
 check_placement -verbose
 

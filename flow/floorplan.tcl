@@ -29,18 +29,27 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %.1f um2, scan swap %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
 
-# outline, 1.4 times as tall as wide at 53% utilization
-set utilization 0.53
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+# The outline was fixed at RTL freeze (signoff/pinyon_sched.limits.toml, goal die_area_um2): die 128.682 x 179.550
+# um, 1.4 to 1, sized then from the synthesized area at 53% utilization. It no longer follows synthesis, whose
+# area moves with every RTL change; the utilization that the cells give inside it is printed.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil(sqrt($core_area / 1.4) / $site_width) * $site_width}]
-set core_height [expr {ceil(1.4 * $core_width / $row_height) * $row_height}]
 set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width 128.682
+set die_height 179.550
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {figure step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($figure / $step - round($figure / $step)) > 1e-6} {
+    error "core edge $figure um is not a whole number of $step um steps"
+  }
+}
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
-  $die_width $die_height [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+  $die_width $die_height [expr {100 * $utilization}]]
+if {$utilization > 0.60} {
+  error "the synthesized cells fill [format %.1f [expr {100 * $utilization}]]% of the frozen core"
+}
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -35,7 +35,9 @@ report_tns
 
 # Repair on global route parasitics. With the wire figures of runs/10_rc_correlation.rst, the 95th percentile of
 # the slack that these parasitics overstate on run 09's worst 300 endpoints is 50 ps, hence the margin.
-repair_design
+# Slew and capacitance with margin: run 11 met Liberty's 320 ps here and read up to 343 ps at SS on extracted
+# wires, on the net of one window clock gate's enable.
+repair_design -slew_margin 15 -cap_margin 10
 # The VT swap move crashes this OpenROAD in RepairSetup::setupMoveSequence on the database after the tree
 # (signal 11 before the first iteration, also with placement parasitics), so it is left out here.
 repair_timing -setup -setup_margin 50 -skip_vt_swap -verbose
@@ -44,7 +46,9 @@ repair_timing -setup -setup_margin 50 -skip_vt_swap -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # buffer pruning would drop them again as slow
 set_opt_config -disable_buffer_pruning true
-repair_timing -hold -hold_margin 10 -verbose
+# Run 11 met hold here with a margin of 10 ps and missed it by 6.9 ps at FF on extracted wires (-1.88 ps on the
+# ECO stage's own extraction), a spread of 17 ps on the input ports' paths; the margin covers it.
+repair_timing -hold -hold_margin 25 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pinyon_sched/route/congestion_repaired.rpt
