@@ -63,6 +63,12 @@ $(flow_build)/clock_tree.png: $(flow_build)/eco/eco.odb $(signoff_parasitics)/SS
 	PICTURE=clock_tree DATABASE=$< SPEF=$(signoff_parasitics)/SS.spef CORNER=SS MODE=full_rate IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(openroad) -gui scripts/pictures.tcl > $(flow_logs)/picture_clock_tree.log
 
+.PHONY: ir-estimate
+
+# the SRAMs' share of the static drop on the grid before placement (runs/12_ir_grid.rst); sign-off measures it
+ir-estimate: $(flow_build)/pdn.odb
+	GRID_DB=$< $(openroad) scripts/ir_grid_estimate.tcl
+
 .PHONY: handoff
 
 # the hand-off views: GDS, LEF abstract, Liberty per mode at SS, TT and FF, netlists with and without physical

@@ -5,7 +5,6 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int MAX_LENGTH = 4096;
   localparam int CHECKED_BITS = 200;
-  localparam int CROSSING_GROUPS = 3;
 
   logic scan_clk = 1'b0;
   logic test_mode = 1'b1;
@@ -27,7 +26,6 @@ module scan_shift_tb;
   int pin_errors;
   int select_errors;
   int select_checks;
-  int crossing_registers [CROSSING_GROUPS];
 
   pinyon_sched dut (
     .ck_hi(1'b0),
@@ -152,21 +150,17 @@ module scan_shift_tb;
       end
     end
     $display("scan registers: %0d clock edges checked, %0d with SE low", select_checks, select_errors);
-    $display("crossing captures checked: %0d into ck_core synchronizers, %0d held into ck_core, %0d into hclk synchronizers",
-      crossing_registers[0], crossing_registers[1], crossing_registers[2]);
     if (pin_errors != 0) begin
       $display("FAIL: test pins or resets left their shift values at %0d edges", pin_errors);
+      failed++;
+    end
+    if (select_checks == 0) begin
+      $display("FAIL: no scan register edge was checked");
       failed++;
     end
     if (select_errors != 0) begin
       $display("FAIL: %0d scan register edges took the functional D input", select_errors);
       failed++;
-    end
-    for (int g = 0; g < CROSSING_GROUPS; g++) begin
-      if (crossing_registers[g] == 0) begin
-        $display("FAIL: no register of crossing group %0d was found", g);
-        failed++;
-      end
     end
     if (failed != 0) begin
       $display("FAIL: %0d of %0d chains or shift checks", failed, CHAINS);
@@ -183,35 +177,10 @@ module scan_select_check (
   input logic SE
 );
 
-  int group;
-
-  // crossing captures whose hold checks the scan_shift constraints leave out
-  function automatic int crossing_group(string name);
-    string into_core_sync [2] = '{"u_go_request_sync.first_stage", "u_load_ack_sync.first_stage"};
-    string into_core_held [2] = '{"u_config_sync.go_target_lo", "u_config_sync.cfg0["};
-    string into_ahb_sync [3] = '{"u_go_ack_sync.first_stage", "u_load_request_sync.first_stage",
-      "u_status_sync.first_stage"};
-    foreach (into_core_sync[k]) if (contains(name, into_core_sync[k])) return 0;
-    foreach (into_core_held[k]) if (contains(name, into_core_held[k])) return 1;
-    foreach (into_ahb_sync[k]) if (contains(name, into_ahb_sync[k])) return 2;
-    return -1;
-  endfunction
-
-  function automatic bit contains(string name, string part);
-    for (int k = 0; k + part.len() <= name.len(); k++) begin
-      if (name.substr(k, k + part.len() - 1) == part) return 1;
-    end
-    return 0;
-  endfunction
-
-  initial begin
-    group = crossing_group($sformatf("%m"));
-    if (group >= 0) begin
-      scan_shift_tb.crossing_registers[group]++;
-    end
-  end
-
-  // with SE high the register takes SI, so its functional D input is never captured
+  // With SE high the register takes SI, so its functional D input is never captured. The check is bound into
+  // every scan cell and kept to this one block: a version that also named each crossing register from %m at
+  // start-up did not finish a Verilator build of the netlist in 100 minutes. run.sh finds the crossing
+  // registers in the netlist and fails unless each is a scan cell, so that this check covers them.
   always @(posedge CLK) begin
     if (scan_shift_tb.shifting) begin
       scan_shift_tb.select_checks++;
