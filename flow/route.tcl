@@ -47,8 +47,13 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # buffer pruning would drop them again as slow
 set_opt_config -disable_buffer_pruning true
 # Run 11 met hold here with a margin of 10 ps and missed it by 6.9 ps at FF on extracted wires (-1.88 ps on the
-# ECO stage's own extraction), a spread of 17 ps on the input ports' paths; the margin covers it.
-repair_timing -hold -hold_margin 25 -verbose
+# ECO stage's own extraction). A margin of 25 ps (run 12's first global route) put hold buffers of up to 116 ps on
+# input-port branches that also feed the window's match compare, whose setup then read -13.95 ps on a fresh global
+# route and -83.56 ps after the incremental one: the same endpoints bind for setup at SS and hold at FF. The
+# margin is 15 ps here, and the ECO stage takes the rest on extracted wires.
+repair_timing -hold -hold_margin 15 -verbose
+# setup again on the paths that the hold buffers lengthened, without removing buffers, which would undo them
+repair_timing -setup -setup_margin 30 -skip_vt_swap -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pinyon_sched/route/congestion_repaired.rpt
