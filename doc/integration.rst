@@ -114,7 +114,8 @@ Supply pins
 The block's own mesh on M8 and M9 forms its VDD and VSS pins. Straps come in
 pairs, VSS and then VDD, 2.0 um apart centre to centre. The offset runs
 from the core edge to the centre of the first VSS strap. The positions are
-those of run 09.
+those of run 12's grid (flow/pdn.tcl), whose pitch is half of run 09's and
+run 11's 21.6 um (runs/12_ir_grid.rst).
 
 .. list-table::
    :header-rows: 1
@@ -132,25 +133,26 @@ those of run 09.
      - vertical
      - 1.6
      - 0.4
-     - 21.6
+     - 10.8
      - 2.0
      - VSS x 2.28 to 3.88, VDD x 4.28 to 5.88
      - y 1.071 to 178.479
-     - 6
+     - 12
    * - M8
      - horizontal
      - 1.6
      - 0.4
-     - 21.6
+     - 10.8
      - 2.0
      - VSS y 2.28 to 3.88, VDD y 4.28 to 5.88
      - x 1.08 to 127.602
-     - 9
+     - 17
 
-The M8 mesh has eight pairs on its pitch and one more pair at the north
-edge of the core (VSS at y 175.08, VDD at y 177.08). Below the mesh the
-block has M1 and M2 rails, straps on M5 to M7 and a grid of its own over the
-SRAMs, none of which is visible in the abstract.
+The last M9 pair is VSS at x 121.08 to 122.68 and VDD at x 123.08 to
+124.68. The M8 mesh has sixteen pairs on its pitch and one more pair at the
+north edge of the core (VSS at y 175.08, VDD at y 177.08). Below the mesh
+the block has M1 and M2 rails, straps on M5 to M7 and a grid of its own over
+the SRAMs, with M5 and M7 straps, none of which is visible in the abstract.
 
 Routing over the block
 ----------------------
@@ -162,7 +164,7 @@ outside the outline on the pin's own layer. M8 and M9 carry nothing but the
 supply straps, which the abstract shows as pin shapes with no other
 obstruction. The parent's own VDD and VSS straps may run over the block
 where they lie on the block's straps of the same net. Parent signals may
-cross on M8 and M9 in the 17.6 um gaps between pairs, at the layer's spacing
+cross on M8 and M9 in the 6.8 um gaps between pairs, at the layer's spacing
 from the straps. Note that the block was timed with no wire above M7, so
 coupling from such wires is not in its figures.
 

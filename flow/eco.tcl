@@ -14,8 +14,6 @@ foreach {corner process} {ss SS ff FF} {
   read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
 
-set ::clock_tree_built 1
-read_sdc constraints/full_rate.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 set_opt_config -disable_buffer_pruning true
@@ -63,6 +61,14 @@ file mkdir build/pinyon_sched/eco
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set script [open build/pinyon_sched/eco/extract.tcl w]
 puts $script "read_db build/pinyon_sched/final/final.odb"
+# The technology LEF gives the cuts no resistance, so the platform's figures for them are set first, as the
+# views do and as sign-off's extraction does ('signoff help timing': via resistance as for ir).
+puts $script {set rc [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]}
+puts $script {while {[gets $rc line] >= 0} {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000}]
+  }
+}}
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $rules"
 puts $script "write_spef build/pinyon_sched/eco/routed.spef"
@@ -71,94 +77,197 @@ exec openroad -exit -no_init -threads 1 -log build/pinyon_sched/logs/eco_extract
   >@ stdout 2>@ stderr
 read_spef -corner ss build/pinyon_sched/eco/routed.spef
 read_spef -corner ff build/pinyon_sched/eco/routed.spef
+# The constraints come after the parasitics, as in sign-off: the port budgets take the register whose clock
+# arrives at the mean as their reference, and without wires a different register is picked. On run 11 that put the
+# launch at wd0_data[90] 19.5 ps later at FF than sign-off's, and its hold read +12.5 ps against sign-off's -6.9.
+set ::clock_tree_built 1
+read_sdc constraints/full_rate.sdc
 report_slack routed
 report_tns
 
-# The repair below is off unless ECO_REPAIR is set, and the routed database passes through with its misses. The
-# sizing and hold repair run on the routed database, but the detailed router works over the whole die in its
-# first pass even with 500 nets to route, and no round has been finished on this design: on 4 threads the first
-# tenth of that pass took 9 minutes and 15 GB.
+# Threshold-voltage swaps only. The three flavours of a cell share one layout but for the implant, so a swap
+# changes no wire and the extracted parasitics stay valid: the database needs no new routing, only a new GDS.
+# A patch route after buffering was tried on run 11's database (runs/12_closure.rst): with the guides of the
+# untouched nets cleared it routed only the 64 changed nets, but its first pass still covered the whole die
+# (26 minutes and 27 GB on 6 threads), left 662 spacing and short faults among the existing wires, and its
+# second pass had not ended 24 minutes later.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-if {![info exists ::env(ECO_REPAIR)] || ($setup_slack >= 0 && $hold_slack >= 0)} {
+if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "routed database passed through"
   write_outputs
   file copy -force build/pinyon_sched/eco/routed.spef build/pinyon_sched/eco/eco.spef
   exit
 }
 
-# cells and nets before the repair
 set block [ord::get_db_block]
-remove_fillers
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set db [ord::get_db]
+# margins: the swap is kept only where every path through the cell keeps this much setup and hold slack at both
+# corners, and where the cell's output slew stays this far under Liberty's 320 ps at SS
+set hold_target 2.0
+set setup_keep 5.0
+set slew_limit 288.0
+set swaps 0
+
+proc flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return [list $stem $vt]
+  }
+  return {}
 }
-set nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets [$net getName] [net_pins $net]
+
+proc output_pins {inst_name} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend found $pin
+    }
+  }
+  return $found
 }
 
-# The global router counts a net with wires as routed, so a full run routes nothing here. It sets the router up
-# from the routed database, and the one round tried ran it ahead of the incremental run.
-global_route
-global_route -start_incremental
+proc worst_of {pins property} {
+  set worst ""
+  foreach pin $pins {
+    foreach value [list [get_property $pin $property]] {
+      if {[string is double -strict $value] && ($worst eq "" || $value < $worst)} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
 
-# Sizing and pin swaps only. The global router holds no route for a net with wires, so buffering stops with
-# RSZ-0074 (no tree from global routes), and so did a sequence of buffer removal, sizing, pin swaps and cloning.
-# The VT swap moves crash this OpenROAD (signal 11 in RepairSetup::setupMoveSequence on the routed database).
-repair_timing -setup -setup_margin 5 -sequence sizeup,swap -skip_vt_swap -skip_crit_vt_swap -verbose
+proc max_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
 
-# hold buffers freed as in the route stage
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5 -verbose
-
-# legalize new and resized cells only
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Tries one flavour step on an instance. direction slower: SL to L to R, for hold; faster: R to L to SL, for
+# setup. Kept when the guard holds, undone otherwise.
+proc try_swap {inst_name direction} {
+  global db block setup_keep hold_target slew_limit swaps
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst isFixed]} { return 0 }
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  set name [$master getName]
+  if {[regexp {^(ICG|DFF|SDF|DLL|TAP|FILL|DECAP)} $name]} { return 0 }
+  set parts [flavour $name]
+  if {$parts eq ""} { return 0 }
+  lassign $parts stem vt
+  set order [expr {$direction eq "slower" ? {SL L R} : {R L SL}}]
+  set index [lsearch $order $vt]
+  if {$index < 0 || $index == 2} { return 0 }
+  set target [$db findMaster $stem[lindex $order [expr {$index + 1}]]]
+  if {$target eq "NULL"} { return 0 }
+  set pins [output_pins $inst_name]
+  set before_setup [worst_of $pins slack_max]
+  set before_hold [worst_of $pins slack_min]
+  if {$before_setup eq "" || $before_hold eq ""} { return 0 }
+  $inst swapMaster $target
+  set after_setup [worst_of $pins slack_max]
+  set after_hold [worst_of $pins slack_min]
+  if {$direction eq "slower"} {
+    set ok [expr {$after_setup ne "" && $after_setup >= min($setup_keep, $before_setup) \
+      && [max_slew $pins] <= $slew_limit && $after_hold > $before_hold}]
   } else {
-    incr changed
+    set ok [expr {$after_hold ne "" && $after_hold >= min($hold_target, $before_hold) && $after_setup > $before_setup}]
+  }
+  if {!$ok} {
+    $inst swapMaster $master
+    return 0
+  }
+  incr swaps
+  return 1
+}
+
+# The failing endpoints with the cells of each one's worst path, from its end back to its start. They are
+# collected before any swap, since a swap invalidates the path objects.
+proc failing_paths {kind corner limit} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $kind -corner $corner -slack_max $limit -group_path_count 3000 \
+      -endpoint_path_count 1] {
+    # Points ahead of the startpoint belong to the clock: an input delay is taken from a pin after the clock
+    # switch, so a port's path begins with the root of the tree, which is not to be swapped.
+    set start [get_full_name [get_property $path_end startpoint]]
+    set points {}
+    set started 0
+    foreach point [get_property $path_end points] {
+      set full [get_full_name [get_property $point pin]]
+      if {$full eq $start} {
+        set started 1
+      }
+      if {$started} {
+        lappend points $full
+      }
+    }
+    if {!$started} {
+      error "startpoint $start is not on its own path"
+    }
+    set cells {}
+    set end [lindex $points end]
+    foreach full [lreverse $points] {
+      set slash [string last / $full]
+      if {$slash < 0} continue
+      set cell [string range $full 0 [expr {$slash - 1}]]
+      if {$cell ni $cells} {
+        lappend cells $cell
+      }
+    }
+    lappend found [list $end $cells]
+  }
+  return $found
+}
+
+proc endpoint_slack {end kind} {
+  return [get_property [get_pins $end] [expr {$kind eq "min" ? "slack_min" : "slack_max"}]]
+}
+
+# hold: the failing endpoints at each corner, worst first, each cell of the path slowed a step at a time
+foreach corner {ff ss} {
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [failing_paths min $corner $hold_target]
+    if {[llength $paths] == 0} break
+    set progress 0
+    foreach item $paths {
+      lassign $item end cells
+      foreach cell $cells {
+        if {[endpoint_slack $end min] >= $hold_target} break
+        incr progress [try_swap $cell slower]
+      }
+    }
+    puts "hold at $corner, round $round: [llength $paths] endpoints under $hold_target ps, $progress swaps"
+    if {$progress == 0} break
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Wires come off every net whose pins changed, moved or were resized. The detailed router leaves nets with wires
-# alone in its first three passes, so it routes exactly those.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $nets $name] && [dict get $nets $name] eq [net_pins $net]} continue
-  incr rerouted
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# setup: the failing endpoints at SS, each cell of the path made faster a step at a time
+for {set round 0} {$round < 4} {incr round} {
+  set paths [failing_paths max ss 0]
+  if {[llength $paths] == 0} break
+  set progress 0
+  foreach item $paths {
+    lassign $item end cells
+    foreach cell $cells {
+      if {[endpoint_slack $end max] >= 0} break
+      incr progress [try_swap $cell faster]
+    }
   }
+  puts "setup at ss, round $round: [llength $paths] endpoints failing, $progress swaps"
+  if {$progress == 0} break
 }
-puts "$changed cells new or resized, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file build/pinyon_sched/eco/congestion.rpt
 
-detailed_route -output_drc build/pinyon_sched/eco/drc.rpt -drc_report_iter_step 4 -droute_end_iter 6 -verbose 1
-check_antennas
-
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-write_outputs
-
-# patched wires, extracted after every write
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef build/pinyon_sched/eco/eco.spef
-read_spef -corner ss build/pinyon_sched/eco/eco.spef
-read_spef -corner ff build/pinyon_sched/eco/eco.spef
-report_slack repaired
+puts "$swaps threshold-voltage swaps"
+report_slack swapped
 report_tns
+write_outputs
+file copy -force build/pinyon_sched/eco/routed.spef build/pinyon_sched/eco/eco.spef
