@@ -117,7 +117,7 @@ foreach {gate port} {u_clock_switch.u_gate_hi ck_hi u_clock_switch.u_gate_lo ck_
 
 # The builder pads the register tree at the root with delay buffers to match its estimate of the gates' depth,
 # and puts a buffer under each gate that drives only the next level. Both are bypassed, and their drivers take
-# their loads. The delay buffers further down the gates' tree stay, since they balance the gates among themselves.
+# their loads.
 # The bypassed buffers are left unconnected and deleted only after the last repair, because repair_design
 # stopped on a stale pin (ORD-2018) when they were deleted here.
 proc loads {net} {
@@ -155,6 +155,15 @@ while {$padded} {
       set padded 1
       break
     }
+  }
+}
+# The delay buffers further down the gates' tree go too. Run 11's latest register (358.2 ps against the budget of
+# 350) sat behind one of them: root 142 ps, two tree levels to 203, a leaf buffer behind a long wire to 275, the delay
+# buffer to 308, the window's field gate to 346 and its buffer to 383 (SS, board driver included). The registers
+# that they delay are the latest of the tree, so taking them out shortens insertion and skew alike.
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_*_ck_core [$inst getName]]} {
+    bypass $inst
   }
 }
 foreach inst [$block getInsts] {
@@ -302,8 +311,11 @@ detailed_placement
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# port budgets from the mean arrival
+# Port budgets from the mean arrival. The constraints are read on estimated wires, as sign-off reads them on
+# extracted ones, since the register that the budgets take as reference is picked when they are read
+# (runs/12_closure.rst), and the wires are estimated again for the ports' loads.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/full_rate.sdc
 estimate_parasitics -placement
 report_clock_latency -clocks {ck_core hclk}

@@ -29,6 +29,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file build/pinyon_sched/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The constraints again on global-route wires: the port budgets' reference register is picked when they are read
+# (runs/12_closure.rst). The wires are estimated again for the ports' loads.
+read_sdc constraints/full_rate.sdc
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
