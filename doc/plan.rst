@@ -297,11 +297,22 @@ sinks.
 Power
 -----
 
-The grid has M1 and M2 rails, straps on M5 to M7 with a macro grid over the
-SRAMs' M4 supply pins, and a mesh on M8 and M9 whose straps are the block's
-supply pins. Static IR drop is held within 3% per rail with each SRAM at
-3 mW. That share is the block's part of the chip's drop budget, and the
-chip's own grid above the block takes the rest.
+The grid has M1 and M2 rails, straps on M5 (5.4 um), M6 (5.4 um) and M7
+(10.8 um), a macro grid over each SRAM with M5 straps at 2.0 um across its M4
+supply pins and M7 straps at 2.7 um above them, and a mesh on M8 and M9 at
+10.8 um whose straps are the block's supply pins. Static IR drop is held
+within 3% per rail with each SRAM at 3 mW. That share is the block's part of
+the chip's drop budget, and the chip's own grid above the block takes the
+rest.
+
+Each SRAM draws its current through an outline 8.36 um wide, under which the
+core's M7 pitch alone leaves one VDD strap or none; run 11, with M7 at
+10.8 um over the SRAMs and the mesh at 21.6 um, read 3.08% and 3.13% at the
+east line SRAM column. The macro grid's M7 and the finer mesh halve the
+SRAMs' share of the drop in the flow's estimate before placement (make
+ir-estimate: 1.82/1.91% to 0.93/0.87% for VDD/VSS with every SRAM at the
+8.15 mW of run 11's power analysis), without taking M6, which the east pins
+cross the column on (runs/12_ir_grid.rst).
 
 Scan and clock gating
 ---------------------
@@ -395,16 +406,39 @@ extracted, so estimates are scaled by 0.966, and the tree is built to about
 
 flow/cts.tcl bypasses the two delay buffers at the root and the buffer below
 each gate (136 buffers). From the scan database of run 09, the whole stage
-with its repairs now reads 368.2 ps in full_rate and 365.1 ps in low_rate,
-against 393.7 ps for run 09's own stage, with the skew at 63.0 ps. That
-scales to about 356 ps extracted, so the limit is not yet met. The latest registers are now
-those of the window's field gates, which sit behind two delay buffers (54 ps)
-of the gates' tree. Those buffers balance the field gates against the line
-ingress and write-data gates, which have 256 registers and one more level
-each. Those four gates need the same depth as the others, or an earlier
-feed, before the rest of the delay buffers can go. Removing them without
-that change put the line ingress registers of channel 1 at 377 ps and the
-skew at 88 ps.
+with its repairs then read 368.2 ps in full_rate and 365.1 ps in low_rate,
+against 393.7 ps for run 09's own stage, with the skew at 63.0 ps. Runs 11 and
+12 were built so and read, extracted at SS (check_clock.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - insertion, full_rate / low_rate (ps)
+     - skew (ps)
+     - latest register
+   * - 11
+     - 358.2 / 355.8
+     - 76.2
+     - u_channel0.u_window.g_entry[2].entry_write (a window field gate)
+   * - 12
+     - 366.8 / 364.3
+     - 82.7
+     - u_channel0.u_req_ingress.queue_write_data[33] (the request port gate)
+
+In both the latest registers sit behind a delay buffer that the builder put
+deep in the gates' tree (run 12 has seven, before the request port gates of
+both channels, a write-data gate and the window's field and line gates of
+channel 0), and a run 11 register behind one read: test mux 142 ps, two tree
+levels to 203, a leaf buffer behind a long wire to 275, the delay buffer to
+308, the field gate to 346 and its buffer to 383 (SS, board driver
+included). Since the registers that these buffers delay are the tree's
+latest, flow/cts.tcl now bypasses every one of them (0c7cefb). On run 12's
+scan database the stage then estimated its registers at 327.2 / 365.6 /
+385.3 ps (earliest, median, latest) against run 12's 344.4 / 365.1 / 401.8;
+an earlier trial of this, from run 09's database, had put the line ingress
+registers of channel 1 at 377 ps and the skew at 88 ps. Neither has been
+routed and extracted, so whether the limit is met is open.
 
 Sign-off
 --------

@@ -162,7 +162,7 @@ while {$padded} {
 # buffer to 308, the window's field gate to 346 and its buffer to 383 (SS, board driver included). The registers
 # that they delay are the latest of the tree, so taking them out shortens insertion and skew alike.
 foreach inst [$block getInsts] {
-  if {[string match delaybuf_*_ck_core [$inst getName]]} {
+  if {[string match delaybuf_*_ck_core [$inst getName]] && [[$inst findITerm A] getNet] ne "NULL"} {
     bypass $inst
   }
 }
