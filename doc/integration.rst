@@ -43,7 +43,8 @@ layers, successive pins alternate between them, starting with the first.
 On the north edge the alternation runs across all groups, so scan_clk is on
 M5 and scan_en on M7. Bus bits are in ascending order. The spans below are
 the pin centres in the abstract of run 09 (y on the west and east edges, x
-on the north edge).
+on the north edge); run 12's abstract has all 1,432 signal pins at the same
+places.
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +209,10 @@ parent must therefore clock the neighbor's and the PHY's registers on these
 interfaces with the clock that ck_core carries in the mode (ck_hi at full
 rate, ck_lo at low rate).
 
-In run 09, at SS on extracted wires, the latest ck_core register saw the
-edge 380.3 ps after the ck_hi pin (377.8 ps after ck_lo in low_rate), and
-the skew was 58.8 ps (pinyon-sched plan, section Clock insertion budget).
-The insertion misses the 350 ps limit and is an open item.
+In run 12, at SS on extracted wires, the latest ck_core register saw the
+edge 366.8 ps after the ck_hi pin (364.3 ps after ck_lo in low_rate), and
+the skew was 82.7 ps (pinyon-sched plan, section Clock insertion budget).
+Insertion and skew miss their limits of 350 and 80 ps, an open item.
 
 Modes
 -----
@@ -333,39 +334,40 @@ insertion directly.
      - source
    * - ck_core
      - full_rate
-     - 351.9
-     - 274.1
-     - 234.9
-     - run 09 sign-off, clock check
+     - 316.1
+     - 246.4
+     - 210.8
+     - run 12 sign-off, clock check
    * - ck_core
      - low_rate
-     - 350.5
-     - 273.5
-     - 234.5
-     - run 09 sign-off, clock check
+     - 314.7
+     - 245.9
+     - 210.6
+     - run 12 sign-off, clock check
    * - hclk
      - full_rate, low_rate
-     - 147.5
-     - 113.6
-     - 96.8
-     - run 09 sign-off, clock check
+     - 130.7
+     - 101.5
+     - 86.3
+     - run 12 sign-off, clock check
    * - scan_ck_core (ck_core tree)
      - scan_shift
-     - 354.6
-     - not measured
-     - 229.5
-     - run 09 database and extracted wires, present scan_shift constraints
+     - 348.5
+     - 264.6
+     - 220.7
+     - run 12 sign-off, clock check
    * - scan_hclk (hclk tree)
      - scan_shift
-     - 212.0
-     - not measured
-     - 129.0
-     - run 09 database and extracted wires, present scan_shift constraints
+     - 236.4
+     - 173.2
+     - 140.0
+     - run 12 sign-off, clock check
 
 The mean arrivals are counted from the clock pin (ck_hi or ck_lo for
-ck_core, scan_clk for the two scan trees). In run 09 the 1,425 ck_core
-port registers lay within 28.9 ps of the mean at SS (limit 53.3 ps at full
-rate) and the 370 hclk port registers within 7.9 ps (limit 125 ps).
+ck_core, scan_clk for the two scan trees). In run 12 the 1,424 ck_core
+port registers lay within 51.3 ps of the mean at SS (limit 53.3 ps at full
+rate; the latest are the request port registers of channel 0) and the 371
+hclk port registers within 5.2 ps (limit 125 ps).
 
 Power and IR drop
 -----------------
@@ -377,28 +379,36 @@ block's 3%. The block's analysis takes each SRAM at 3 mW at full rate,
 which rests on the typical-only views and is an estimate.
 
 Power is the sign-off's power run at TT with the activity of the
-testbench's sustained workload. The power run of run 09 stopped on a
-mismatch between the parasitics and the netlist, so neither power nor IR
-drop has been measured.
+testbench's sustained workload, in full_rate; the sign-off runs no power
+analysis at low rate. Static IR drop is the sign-off's, with every cell's
+power from that run and the block's M9 straps as the sources.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 09)
+   * - figure (run 12 sign-off)
      - full rate
      - low rate
    * - total power, TT, bench activity
-     - not measured in run 09; see README
-     - not measured in run 09; see README
-   * - SRAM power, TT, bench activity
-     - not measured in run 09; see README
-     - not measured in run 09; see README
+     - 101.8 mW
+     - not measured
+   * - SRAMs' share (their views' stated power)
+     - 81.5 mW
+     - not measured
+   * - clock network
+     - 9.1 mW
+     - not measured
+   * - leakage
+     - 1.5 mW
+     - not measured
    * - static IR drop, VDD
-     - not measured in run 09; see README
+     - 1.50% (10.5 mV)
      -
    * - static IR drop, VSS
-     - not measured in run 09; see README
+     - 1.44% (10.1 mV)
      -
+
+All of these rest on the SRAMs' typical-only views and are estimates.
 
 Resets
 ------
@@ -548,6 +558,8 @@ corners are SS, TT and FF.
      - compare_full_rate_<corner>.rpt
 
 The kit has one set of extraction rules, so the SPEF files of the three
-corners hold the same extraction. The views of run 09 were written before
-this set and hold a full_rate Liberty file for each corner, one SPEF and an
-abstract that also obstructs M8 and M9.
+corners hold the same extraction. The views of run 12 were built by `make
+handoff` from its final database, each Liberty file in a session with one
+corner loaded; their comparison with the block's flat timing is in
+runs/12_views.rst: inputs within 3.5 ps, latest clock-to-output 12 to 25 ps
+later in the views than flat.

@@ -131,3 +131,13 @@ reached, and overflow is the global router's.
      - router 0 after its eleventh pass (1 h 52 min); sign-off routing, DRC and LVS pass
      - 60,292 synthesized, 65,523 placed
      - 22,049 (outline missed, see the record)
+   * - 12 depth 32, frozen outline
+     - 50551e2 RTL (run 11's synthesis), 0964cae to the tree, cdaebe2 route, 69763e2 ECO
+     - GDS and whole sign-off (SIGNOFF FAIL on four stale pending rows, now removed; open: clocks, one clock pin at 85.15 ps)
+     - +21.81 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - +6.75 at FF, every mode met
+     - 0 (global route)
+     - router 0 after its fourteenth pass (2 h 4 min); sign-off routing, DRC and LVS pass
+     - 60,282 synthesized, 70,185 placed
+     - 22,444

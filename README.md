@@ -10,28 +10,32 @@ glitch-free clock switch moves the block between full rate (ck_hi,
 937.5 MHz) and low rate (ck_lo, 468.75 MHz) while both channels are in
 self-refresh.
 
-![placement by unit, run 11](runs/11_placement.png)
+![placement by unit, run 12](runs/12_placement.png)
 
-The picture is run 11's final database with the power straps hidden: the 10
+The picture is run 12's final database with the power straps hidden: the 10
 SRAMs in blue, each channel's window, selector, ingress and command encoder,
 the AHB block and the clock switch in colour (scripts/pictures.tcl; the
 congestion map and the clock tree are beside it in runs/).
 
-The design is **not signed off**. The last whole sign-off ran on run 11 (the
-RTL with the DR-17 change, flow of efe29fd, database at 77d83ce) and ended
-SIGNOFF FAIL: setup is met in every mode and corner, and routing, DRC, LVS,
-power and parasitics pass, but the outline came out smaller than the frozen
-one, hold misses by up to 6.9 ps at FF, IR drop is 3.13% against 3%, one
-clock pin and 8 signal pins miss their slew limits, and ck_core insertion is
-358.2 ps against 350 (see Open items).
+The design is **not signed off**. The last whole sign-off ran on run 12 (the
+RTL with the DR-17 change, the frozen outline, flow of cdaebe2 with the ECO
+stage of 69763e2) and ended SIGNOFF FAIL: its four failing checks (ir, slack,
+electrical, goals) failed only on stale pending rows, which are now removed,
+and every check passes but clocks, which stays open on one clock pin at
+85.15 ps of slew at TT against 60. Setup and hold are met in full_rate,
+low_rate and scan_shift at SS, TT and FF, and the IR drop is 1.50%. The
+project's own clock check still misses: ck_core insertion is 366.8 ps against
+350 and skew 82.7 ps against 80 (see Open items).
 
 ## Status
 
 Closed: the trial netlist, and the first full pass (run 09: the frozen RTL
 routed to GDS, the whole sign-off in every mode at SS and FF).
 
-Open: closure to SIGNOFF PASS, and the rate switch with routed delays, the
-hand-off views, the integration notes and release 1.0.
+Open: closure to SIGNOFF PASS (one clock pin, and ck_core insertion and
+skew in the project's own check), the rate switch with routed delays (short
+low phases from the clock path's duty-cycle distortion), and release 1.0,
+which waits for a whole `make signoff` from a clean checkout.
 
 Landed for closure, each with its record in runs/:
 
@@ -41,22 +45,29 @@ Landed for closure, each with its record in runs/:
   the review's findings DR-21 to DR-26 are in doc/design_review.rst. Bench
   cases cover a core reset at low rate in mid-traffic and one in each step of
   a rate sequence.
-- Flow: port buffers without brackets, test_mode and scan_en buffered after
-  the tree, padding of the dense cells, wire figures fitted to run 09's
-  extraction with measured setup margins, a trimmed clock tree, and an ECO
-  stage whose repair runs on the routed database (behind ECO_REPAIR until
-  one round has finished).
+- Flow: the frozen outline, a power grid derived from the SRAMs' current
+  (M7 over each SRAM, M8 and M9 at 10.8 um; runs/12_ir_grid.rst), the
+  switch's enable registers on their gates' clock net, slew and hold margins
+  at global route, port buffers without brackets, test_mode and scan_en
+  buffered after the tree, wire figures fitted to run 09's extraction, a
+  trimmed clock tree, and an ECO stage on the routed database that times with
+  the sign-off's order of reading and takes misses by threshold-voltage swaps.
+- The cause of run 11's hold misses at the input ports: the port budgets'
+  reference register is picked when the constraints are read, and the flow
+  read them before its wires (runs/12_closure.rst).
 - scan_shift constraints by cause: resets held inactive, each interface timed
   against its own tree, hold exceptions on the functional crossings with an
-  assertion in the shift simulation.
+  assertion in the shift simulation (SE high at every scan-cell edge, and
+  every crossing register a scan cell).
 - Hand-off views per mode and corner, a checked LEF abstract, a comparison of
   the views against flat timing, and doc/integration.rst.
 - The rate switch on the final netlist with SDF at SS and FF.
 - The selector's Murphi model follows the RTL; mutant 90 is proved
   equivalent by a committed proof (`make proofs`).
 
-Figures come from run 11 (runs/11_dr17_wire_rc.rst; database at 77d83ce,
-records 38c846b) unless the table names another run.
+Figures come from run 12 (runs/12_closure.rst; database of 69763e2) unless
+the table names another run. The flow has moved on since (0c7cefb and later,
+for insertion, skew and the clock pin) and has not yet run whole.
 
 ## RTL freeze
 
@@ -65,7 +76,8 @@ with 10,630 flip-flops). At 53% starting utilization the outline is a die of
 128.682 x 179.550 um and a core of 126.522 x 177.390 um (1.40 to 1).
 doc/plan.rst gives the derivation. One change has been made since, for review
 finding DR-17, with its reason in runs/11_dr17_wire_rc.rst; it synthesizes
-to 60,292 cells with 10,635 flip-flops.
+to 60,292 cells with 10,635 flip-flops. Since run 12 the floorplan takes the
+frozen outline as given rather than from the synthesized area.
 
 ## Targets and results
 
@@ -74,28 +86,29 @@ rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +27.35 ps at SS on extracted wires; met in every mode and corner (run 09: -71.9 ps) | run 11 sign-off |
-| low rate | 468.75 MHz | setup met at SS and FF | run 11 sign-off |
-| hold | 8 ps uncertainty, at SS and FF | -6.9 ps at FF (112 input-port endpoints), -1.1 ps at SS, -2.4 ps at TT; scan_shift -3.3 ps at FF (run 09: -106 ps at SS) | run 11 sign-off |
-| routing, DRC, LVS | no fault | router 0 after 11 passes in 1 h 52 min; sign-off routing, DRC (47 of 234 windows) and LVS pass | run 11 sign-off |
-| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,292 synthesized, 65,523 placed | run 11 |
-| SLVT share | at most 25% of cells | 10.8% of 65,523 | run 11, check_vt.py |
-| starting utilization | 53% | 52.9% | run 11, check_floorplan.py |
-| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 127.602 x 177.930 um (22,704 um2): miss, the floorplan derived it from the smaller synthesis | run 11 sign-off (goals) |
-| ck_core skew | at most 80 ps | 76.2 ps at SS in full_rate and low_rate, extracted | run 11, check_clock.tcl |
-| ck_core insertion | at most 350 ps | 358.2 ps (full_rate) and 355.8 ps (low_rate) at SS, extracted (miss; run 09: 380.3) | run 11, check_clock.tcl |
-| clock-pin slew | at most 60 ps | 68.0 ps at TT on u_clock_switch.u_enable_hi/CLK alone (miss) | run 11 sign-off |
-| static IR drop | at most 3% per rail | 3.08% VDD, 3.13% VSS at the east line SRAM (miss, estimate) | run 11 sign-off |
-| power | reported | 101.6 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure (estimate) | run 11 sign-off |
-| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 09 sign-off (bench) |
-| row-hit read latency | at most 6 cycles | 5 | run 09 sign-off (bench) |
+| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +21.81 ps at SS on extracted wires; met in every mode and corner | run 12 sign-off, 69763e2 |
+| low rate | 468.75 MHz | setup met at SS, TT and FF (+220.1 ps at SS) | run 12 sign-off |
+| hold | 8 ps uncertainty, at SS and FF | met in every mode: +6.75 ps at FF, +29.97 ps at SS, +20.99 ps at TT (run 11: -6.9 ps at FF) | run 12 sign-off |
+| routing, DRC, LVS | no fault | router 0 after 14 passes in 2 h 4 min; sign-off routing, DRC and LVS pass | run 12 sign-off |
+| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,282 synthesized, 70,185 placed | run 12 sign-off |
+| SLVT share | at most 25% of cells | 10.1% of 70,185 | run 12, check_vt.py |
+| starting utilization | 53% | 52.0% of the frozen core (58.8% placed at the end) | run 12, check_floorplan.py and sign-off |
+| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 12 sign-off (goals) |
+| ck_core skew | at most 80 ps | 82.7 ps at SS in full_rate and low_rate, extracted (miss; run 11: 76.2) | run 12, check_clock.tcl |
+| ck_core insertion | at most 350 ps | 366.8 ps (full_rate) and 364.3 ps (low_rate) at SS, extracted (miss; run 11: 358.2) | run 12, check_clock.tcl |
+| clock-pin slew | at most 60 ps | 85.15 ps at TT on one register, u_channel0.u_window.g_entry[10].entry_bank[0]/CLK, placed 48 um from its leaf buffer (miss); every other pin within 60 | run 12 sign-off |
+| port skew | ck_core port registers within 5% of the period (53.3 ps) of the mean | 51.3 ps at SS | run 12 sign-off |
+| static IR drop | at most 3% per rail | 1.50% VDD, 1.44% VSS (10.5 mV, estimate) | run 12 sign-off |
+| power | reported | 101.8 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure (estimate) | run 12 sign-off |
+| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 12 sign-off (bench) |
+| row-hit read latency | at most 6 cycles | 5 | run 12 sign-off (bench) |
 | rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 968 requests, with a core reset inside a sequence | 7dfa38c, tests/run_rate_switch.py |
-| rate switch, final netlist with SDF | as above | nothing lost or reordered at SS and FF; every full-rate low phase under 533 ps: 0.491 ns at the latest register at SS, 0.524 ns at FF (miss, duty-cycle distortion of the clock path) | run 09 netlist, 7dfa38c |
-| scan shift | every chain shifts | 16 chains, no error, on run 09's final netlist; not run on run 11; the new SE check has not finished a run | run 09, tests/scan_shift |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 11 sign-off |
-| coverage | 90% of lines and branches | pass | run 11 sign-off |
-| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 11 sign-off |
-| sign-off | SIGNOFF PASS in three modes at SS and FF | SIGNOFF FAIL: goals (outline); open ir, slack, clocks, electrical; power and parasitics failed only on stale pending rows, now removed; runs/signoff.csv | run 11 |
+| rate switch, final netlist with SDF | as above | run 12 netlist with SDF (sign-off parasitics, one corner a run): nothing lost, duplicated or reordered at SS and FF (968/969 and 969/969 requests, checkers 0 errors); every full-rate low phase under 533 ps: 0.524 ns at the switch output and 0.507 ns at the far register at SS, 0.528 and 0.519 ns at FF (miss, duty-cycle distortion of the clock path; no shorter pulse at a switch) | run 12 netlist, 69763e2, make rate-switch-delays |
+| scan shift | every chain shifts | 16 chains, no error; SE high at all 9,849,792 scan-cell edges; every crossing register a scan cell | run 12, tests/scan_shift |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 12 sign-off |
+| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | run 12 sign-off |
+| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 12 sign-off |
+| sign-off | SIGNOFF PASS in three modes at SS and FF | SIGNOFF FAIL: ir, slack, electrical and goals failed only on run 11's pending rows, now removed (each passes); open: clocks (one clock pin); runs/signoff.csv | run 12 |
 
 ## Documents
 
@@ -127,6 +140,7 @@ flow through global placement with its constraint and floorplan checks, and
 | `make signoff` | every level from the checkout, the whole sign-off run and the project's own checks |
 | `make rate-switch`, `make rate-switch-delays` | the rate switch on the RTL; on the final netlist with SDF at SS and FF |
 | `make proofs` | the proof that mutant 90 is equivalent |
+| `make ir-estimate` | the SRAMs' share of the static drop on the power grid before placement, the estimate behind the grid over the SRAMs |
 | `make pictures` | placement by unit, global-route congestion and the clock tree of the final database |
 | `make model` | the Murphi models (outside CI; installs the Debian package rumur if it is missing) |
 | `make bench` | the testbench on the RTL through signoff |
@@ -153,15 +167,12 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| outline | the floorplan derives the die from the synthesized area, so the DR-17 RTL's smaller synthesis gave a smaller die than the frozen one; the floorplan must take the frozen figures (next run) |
-| hold | up to -6.9 ps at FF on input ports (run 11); the ECO repair that would take it has not finished a patch route |
-| IR drop | 3.13% at the east line SRAM column; the grid there needs deriving from the measured current |
-| slew | 68.0 ps at TT on the switch's enable register u_enable_hi, which hangs on ck_hi ahead of the tree; 0.343 ns against 0.32 on 8 signal pins |
-| ck_core insertion | 358.2 ps in run 11 after trimming the tree (380.3 in run 09); the window field gates sit behind two delay buffers that balance them against the ingress and write-data gates (doc/plan.rst, Clock insertion budget) |
-| hand-off on run 11 | the views, the rate switch with delays and the scan shift simulation ran on run 09's database, not yet on run 11's |
-| rate switch with delays | every full-rate low phase of ck_core is 9 to 42 ps under 533 ps on run 09's netlist, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse |
-| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on the routed database of run 09 with the SS views alone and no parasitics, and also in the flow's own settings; `-skip_vt_swap -skip_crit_vt_swap` avoids it |
-| ECO patch route | the repair runs on the routed database, but no patch route has finished a round (its first pass covers the whole die) |
+| clock-pin slew | 85.15 ps at TT against 60 on one register placed 48 um from its leaf buffer (run 12); no route-free change reaches it. The flow now gives every register more than 40 um from its clock buffer a buffer of its own (not yet run whole) |
+| ck_core insertion and skew | 366.8 ps and 82.7 ps in run 12 against 350 and 80; the latest registers sit behind delay buffers of the gates' tree, which the flow now bypasses (0c7cefb, b2ada82; estimated 385.3 ps latest against 401.8 at the tree, not yet routed) |
+| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse |
+| flow reads the constraints before its wires | the tree and route stages of run 12 picked the port budgets' reference register before estimating wires; the flow now reads the constraints after the estimate (0c7cefb), not yet run whole |
+| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's database this session, it still crashes (tests/tool/vt_swap_crash.tcl). `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
+| ECO patch route | a patch route of 64 changed nets on run 11's database covered the whole die in its first pass and left 662 faults (runs/12_closure.rst), so the ECO stage makes route-free changes only |
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
