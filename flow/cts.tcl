@@ -251,6 +251,41 @@ proc net_distance {net x y} {
   return $best
 }
 
+# A register that placement put far from the rest of its leaf cluster hangs on a long wire: run 12 read 85.15 ps
+# of slew at TT on u_channel0.u_window.g_entry[10].entry_bank[0]/CLK, 48 um from its leaf buffer and 60 um from
+# the other eight registers of the leaf, against a limit of 60 ps. Such a register gets a buffer of its own
+# beside it, on the same leaf net.
+set dbu [$block getDbUnitsPerMicron]
+set far_limit [expr {40 * $dbu}]
+set far_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set source [driver $net]
+  if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} continue
+  lassign [$source getAvgXY] ok sx sy
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $sx) + abs($y - $sy) <= $far_limit} continue
+    set name far_sink_${far_sinks}
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] ${name}_buffer]
+    set clock_net [odb::dbNet_create $block ${name}_clock]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $clock_net
+    $iterm disconnect
+    $iterm connect $clock_net
+    $buffer setLocation [expr {int($x) - 2 * $dbu}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s drives %s, %.1f um from %s" ${name}_buffer [$inst getName] \
+      [expr {(abs($x - $sx) + abs($y - $sy)) / $dbu}] [[$source getInst] getName]]
+    incr far_sinks
+  }
+}
+puts "$far_sinks registers more than 40 um from their clock buffer got a buffer of their own"
+
 # Each SRAM pair of clock pins carries 50 fF, as much as a hundred registers, so it gets a driver of its own
 # beside the pins. That driver hangs on the nearby tree net whose arrival, plus the driver's own delay, comes
 # closest to the registers' median, so that the SRAM is clocked with the registers around it.
