@@ -364,9 +364,11 @@ repair_timing -setup -setup_margin 60 -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # buffer pruning would drop them again as slow
 set_opt_config -disable_buffer_pruning true
-# Run 11 met hold at the tree and at global route with 10 ps of margin and missed it by 6.9 ps at FF on extracted
-# wires, at the input ports (runs/11_dr17_wire_rc.rst), so the margin is 20 here and 25 at global route.
-repair_timing -hold -hold_margin 20 -verbose
+# Run 11 met hold here with 10 ps of margin and missed it by 6.9 ps at FF at the input ports, because the stages
+# read the constraints before their wires (runs/12_closure.rst). Run 12 took 20 ps here: 1,192 hold buffers, and
+# setup fell from +60.28 to +4.97 ps. Read after the estimate, the constraints see the input ports as sign-off
+# does, and a 20 ps margin then took 7,256 buffers on run 12's scan database, so the margin is 10 ps again.
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 

@@ -220,6 +220,19 @@ The low phase is short in every full-rate cycle, not at a switch: the clock
 path delays a falling edge more than a rising one. Run 09's netlist read
 0.491 ns at the far register at SS. The row stays in signoff/pending.
 
+Tree stage of the current flow on run 12's scan database
+--------------------------------------------------------
+
+The tree stage of dd0a9c1 (every delay buffer of the gates' tree bypassed,
+the constraints read after the placement estimate, far registers buffered)
+ran on run 12's scan database, 6 threads, hold margin 20 ps: registers
+estimated at 327.2 / 365.6 / 385.3 ps, 29 far registers buffered (the run 12
+miss among them), setup +60.0 ps after setup repair, then 7,256 hold buffers
+(run 12's own stage: 1,192) and setup +1.28 ps, hold +15.85 ps. With the
+constraints read as sign-off reads them, the input ports need far more hold
+delay at the tree, so the margin there is back to 10 ps. None of this has
+been routed.
+
 Next
 ----
 
