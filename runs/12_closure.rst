@@ -227,7 +227,7 @@ The tree stage of dd0a9c1 (every delay buffer of the gates' tree bypassed,
 the constraints read after the placement estimate, far registers buffered)
 ran on run 12's scan database, 6 threads, hold margin 20 ps: registers
 estimated at 327.2 / 365.6 / 385.3 ps, 29 far registers buffered (the run 12
-miss among them), setup +60.0 ps after setup repair, then 7,256 hold buffers
+miss among them), setup +60.29 ps after setup repair, then 7,256 hold buffers
 (run 12's own stage: 1,192) and setup +1.28 ps, hold +15.85 ps. With the
 constraints read as sign-off reads them, the input ports need far more hold
 delay at the tree, so the margin there is back to 10 ps. None of this has
