@@ -174,7 +174,7 @@ own targets that are missed or not yet measured on the routed design.
 | clock-pin slew | 82.7 ps at TT against 60 on four registers of one leaf, clkbuf_2_3__f_u_channel1.u_window.g_entry[21].field_clk, a BUFx24 at SLVT with its 9 registers 31 to 37 um away (run 14); no route-free change reaches them. Three runs each closed the miss before: run 11 u_enable_hi (68.0 ps), moved to its gate's net; run 12 one register 48 um from its leaf (85.15 ps), now buffered by the tree stage; the next step would be a lower distance threshold or a leaf size limit at the tree |
 | ck_core insertion and skew | 360.6 ps (356.1 at low rate) and 94.7 ps in run 14 against 350 and 80; the latest registers are the same leaf's as the clock-pin miss, and the earliest (266.0 ps, channel 0's window entry 29) came earlier once the delay buffers of the gates' tree were bypassed. Best so far: run 11, 358.2 ps with 76.2 ps of skew |
 | rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 14: 0.501 ns at SS and 0.522 ns at FF at the latest ungated flip-flop; run 14's own run probed a gated register, and the probe now skips those) |
-| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12 and on run 12's during run 13, it still crashes on the installed OpenROAD (tests/tool/vt_swap_crash.tcl, exit 139). `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
+| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13 and on run 14's during run 15, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 after the first report of worst slack, +164.36 ps). `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
 | ECO patch route | a patch route of 64 changed nets on run 11's database covered the whole die in its first pass and left 662 faults (runs/12_closure.rst), so the ECO stage makes route-free changes only |
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
