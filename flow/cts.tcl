@@ -251,40 +251,85 @@ proc net_distance {net x y} {
   return $best
 }
 
-# A register that placement put far from the rest of its leaf cluster hangs on a long wire: run 12 read 85.15 ps
-# of slew at TT on u_channel0.u_window.g_entry[10].entry_bank[0]/CLK, 48 um from its leaf buffer and 60 um from
-# the other eight registers of the leaf, against a limit of 60 ps. Such a register gets a buffer of its own
-# beside it, on the same leaf net.
+# Far registers. A register far from its leaf buffer hangs on a long wire. Run 12 read 85.15 ps of slew at TT on
+# u_channel0.u_window.g_entry[10].entry_bank[0]/CLK, 48 um from its leaf buffer, against a limit of 60 ps, so run 13
+# gave each register more than 40 um away a buffer of its own beside it. Run 14 then read 82.7 ps at TT on four
+# registers 29.5 to 35.6 um from the leaf clkbuf_2_3__f_u_channel1.u_window.g_entry[21].field_clk, whose routed net
+# ran 116 um three ways to nine loads (24 fF behind 2,848 ohm); global route had estimated 33.4 ps there, so the
+# miss is made in detailed routing and no later stage sees it coming (runs/15_clock_layers.rst).
+# Each leaf is therefore kept short: the registers more than 25 um from their leaf buffer are grouped, each with
+# the far registers within 12 um of the farthest one left, and each group gets a buffer at its centre on the same
+# leaf net, so that the leaf's long branches carry one buffer input instead of the registers and their wires. The
+# clock switch's enable registers keep the net of their gate (see above), and clock gates are left where they are.
 set dbu [$block getDbUnitsPerMicron]
-set far_limit [expr {40 * $dbu}]
-set far_sinks 0
+set far_limit [expr {25 * $dbu}]
+set group_reach [expr {12 * $dbu}]
+set far_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set source [driver $net]
   if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} continue
   lassign [$source getAvgXY] ok sx sy
+  set far {}
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
     if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
     if {[string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match u_clock_switch.u_enable_* [$inst getName]]} continue
     lassign [$iterm getAvgXY] ok x y
-    if {abs($x - $sx) + abs($y - $sy) <= $far_limit} continue
-    set name far_sink_${far_sinks}
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$distance > $far_limit} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  if {[llength $far]} {
+    lappend far_nets [list $net $far [[$source getInst] getName]]
+  }
+}
+set far_sinks 0
+set far_groups 0
+foreach entry $far_nets {
+  lassign $entry net far leaf
+  set far [lsort -real -decreasing -index 3 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y seed_distance
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set name far_group_${far_groups}
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] ${name}_buffer]
     set clock_net [odb::dbNet_create $block ${name}_clock]
     $clock_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $clock_net
-    $iterm disconnect
-    $iterm connect $clock_net
-    $buffer setLocation [expr {int($x) - 2 * $dbu}] [expr {int($y)}]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
     $buffer setPlacementStatus PLACED
-    puts [format "%s drives %s, %.1f um from %s" ${name}_buffer [$inst getName] \
-      [expr {(abs($x - $sx) + abs($y - $sy)) / $dbu}] [[$source getInst] getName]]
-    incr far_sinks
+    puts [format "%s drives %d registers up to %.1f um from %s" ${name}_buffer [llength $group] \
+      [expr {$seed_distance / $dbu}] $leaf]
+    incr far_sinks [llength $group]
+    incr far_groups
   }
 }
-puts "$far_sinks registers more than 40 um from their clock buffer got a buffer of their own"
+puts "$far_sinks registers more than 25 um from their leaf buffer, in $far_groups groups with a buffer each"
 
 # Each SRAM pair of clock pins carries 50 fF, as much as a hundred registers, so it gets a driver of its own
 # beside the pins. That driver hangs on the nearby tree net whose arrival, plus the driver's own delay, comes

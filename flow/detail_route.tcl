@@ -8,7 +8,7 @@ read_sdc constraints/full_rate.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 
 # the router takes its layers from set_routing_layers, as global routing did
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # scan_en: every mode holds it by case analysis, so no repair so far saw its load, and global routing of run 08

@@ -17,7 +17,7 @@ foreach {corner process} {ss SS ff FF} {
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 set_opt_config -disable_buffer_pruning true
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 proc report_slack {label} {

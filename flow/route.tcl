@@ -22,15 +22,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 source flow/libraries.tcl
 pad_dense_cells
 
-# Global route, signals on M2 to M7 and the tree on M6 and M7. Run 13's tree, routed from M4, read 82.7 ps of
-# slew at TT on four registers of the leaf clkbuf_2_3__f_u_channel1.u_window.g_entry[21].field_clk against the limit
-# of 60, and 50 to 56 ps on the leaves of three more window entries, where the driver's own slew was under 15 ps:
-# the wire's resistance made the rest. With the resistance of run 14's extracted clock nets scaled by 0.6 (M6 and M7
-# have 12 ohm/um against 20 on M4 and M5, and the fitted clock figure of runs/10_rc_correlation.rst is 24), the
-# worst clock pin read 54.2 ps at TT and 4 pins were over 40 (59 before), and on check_clock.tcl's extraction the
-# latest ck_core register came 27.8 ps earlier (332.8 ps) and the skew fell from 94.7 to 80.4 ps (runs/15_clock_layers.rst).
+# Global route, signals on M2 to M7 and the tree from M4. With the tree held to M6 and M7 (run 15's first global
+# route), the router was still removing overflow after 115 extra iterations and dropped the tree's spacing rule
+# on window gate nets, so the tree stays on M4 to M7 (runs/15_clock_layers.rst).
 file mkdir build/pinyon_sched/route
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file build/pinyon_sched/route/congestion.rpt -verbose

@@ -37,8 +37,31 @@ of 24.3 ohm/um (runs/10_rc_correlation.rst); capacitance was left as extracted. 
 - ck_core at SS, full_rate: latest 332.8 ps (a far-register buffer, u_channel1.u_window.g_entry[21].entry_bank[5]),
   earliest 252.4 ps, skew 80.4 ps; without the far-register buffers the latest is 316.2 ps.
 
+The clock tree on M6 and M7: tried, not kept
+--------------------------------------------
+Commit 40dc71c routed the clock nets on M6 and M7 (set_routing_layers -clock M6-M7 at global route, detailed
+route, the ECO stage and the congestion picture) and `make signoff THREADS=14` started from run 13's tree
+database (synthesis to the tree reused by content). Global route's timing-driven maze routing was still running
+after 36 minutes (run 13: 1 min 42 s for the whole global route), and the run was stopped before any result. A
+global route of the same database in a session of its own, without timing-driven nets
+(-critical_nets_percentage 0, 4 threads), passed the first 50 extra iterations to remove overflow, dropped the
+tree's spacing rule on u_channel0.u_window.g_entry[16].field_clk and u_channel1.u_window.g_entry[2].field_clk
+to reduce congestion, and was still removing overflow after 115 extra iterations (run 13: 8); it was stopped
+too. The layers went back to M4 to M7 for the tree. The resistance what-if above holds only for wires that the
+router can build.
+
+Global route against detailed route on run 13's wires
+-----------------------------------------------------
+Run 13's global-route database, routed again globally in a session of its own (M4 to M7 for the tree, without
+timing-driven nets) and read with -global_routing parasitics at TT: the worst register clock pins were channel 1
+entry 9 (53.9 ps; 55.6 ps extracted) and channel 0 entry 22 (52.5 ps; 54.8 extracted), and the four entry-21
+registers read 33.4 ps, against 82.7 ps extracted. The placement estimate read 42.9 ps there. The entry-21 net
+was routed 116 um long (M2 3.5, M3 4.0, M4 17.8, M5 33.6, M6 30.7, M7 26.1 um, 71 vias) to its nine loads; the
+miss is made in detailed routing, where no later stage of the flow can move a register.
+
 Change for run 15
 -----------------
-Global route, detailed route, the ECO stage's router settings and the congestion picture route the clock nets on
-M6 and M7 (set_routing_layers -clock M6-M7; before, M4 to M7). Signals stay on M2 to M7. Placement and the tree
-stage are unchanged, so their databases are those of run 13.
+The tree stage keeps each leaf short: registers more than 25 um from their leaf buffer (40 um in run 13) are
+grouped, each group with the far registers within 12 um of the farthest one left, and each group gets a
+BUFx12f at SLVT at its centre on the same leaf net (run 13: one buffer beside each far register). The clock nets
+stay on M4 to M7.

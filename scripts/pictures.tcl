@@ -133,7 +133,7 @@ switch $picture {
 
   congestion {
     # the layers and adjustment of the flow's global route, with the macros left in view
-    set_routing_layers -signal M2-M7 -clock M6-M7
+    set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
     pin_access
     global_route
