@@ -52,8 +52,8 @@ Landed for closure, each with its record in runs/:
   at global route, port buffers without brackets, test_mode and scan_en
   buffered after the tree, wire figures fitted to run 09's extraction, a
   trimmed clock tree with the delay buffers of the gates' tree bypassed and
-  a buffer of its own for each register more than 40 um from its clock
-  buffer, the constraints read after the wire estimates at the tree and at
+  the registers more than 25 um from their leaf buffer grouped under a
+  buffer each, the constraints read after the wire estimates at the tree and at
   global route, and an ECO stage on the routed database that times with the
   sign-off's order of reading and takes hold, setup and slew misses by
   threshold-voltage swaps.
