@@ -43,7 +43,7 @@ layers, successive pins alternate between them, starting with the first.
 On the north edge the alternation runs across all groups, so scan_clk is on
 M5 and scan_en on M7. Bus bits are in ascending order. The spans below are
 the pin centres in the abstract of run 09 (y on the west and east edges, x
-on the north edge); the abstracts of run 12 and run 14 (release 1.0) have every pin,
+on the north edge); the abstracts of run 12, run 14 (release 1.0) and run 16 (release 1.1) have every pin,
 supply pins included, at the same places.
 
 .. list-table::
@@ -209,9 +209,9 @@ parent must therefore clock the neighbor's and the PHY's registers on these
 interfaces with the clock that ck_core carries in the mode (ck_hi at full
 rate, ck_lo at low rate).
 
-In run 14 (release 1.0), at SS on extracted wires, the latest ck_core
-register saw the edge 360.6 ps after the ck_hi pin (356.1 ps after ck_lo in
-low_rate), and the skew was 94.7 ps (pinyon-sched plan, section Clock
+In run 16 (release 1.1), at SS on extracted wires, the latest ck_core
+register saw the edge 362.6 ps after the ck_hi pin (358.9 ps after ck_lo in
+low_rate), and the skew was 97.2 ps (pinyon-sched plan, section Clock
 insertion budget).
 Insertion and skew miss their limits of 350 and 80 ps, an open item.
 
@@ -335,40 +335,41 @@ insertion directly.
      - source
    * - ck_core
      - full_rate
-     - 314.5
-     - 245.0
-     - 209.5
-     - run 14 sign-off, clock check
+     - 313.1
+     - 243.7
+     - 208.3
+     - run 16 sign-off, clock check
    * - ck_core
      - low_rate
-     - 311.2
-     - 242.9
-     - 207.8
-     - run 14 sign-off, clock check
+     - 310.9
+     - 242.4
+     - 207.3
+     - run 16 sign-off, clock check
    * - hclk
      - full_rate, low_rate
-     - 133.5
-     - 103.5
-     - 87.9
-     - run 14 sign-off, clock check
+     - 133.4
+     - 103.7
+     - 88.2
+     - run 16 sign-off, clock check
    * - scan_ck_core (ck_core tree)
      - scan_shift
-     - 344.6
-     - 261.3
-     - 217.6
-     - run 14 sign-off, clock check
+     - 340.8
+     - 258.6
+     - 215.3
+     - run 16 sign-off, clock check
    * - scan_hclk (hclk tree)
      - scan_shift
-     - 235.6
-     - 172.7
-     - 139.4
-     - run 14 sign-off, clock check
+     - 232.6
+     - 170.9
+     - 138.0
+     - run 16 sign-off, clock check
 
 The mean arrivals are counted from the clock pin (ck_hi or ck_lo for
-ck_core, scan_clk for the two scan trees). In run 14 the 1,424 ck_core
-port registers lay within 28.8 ps of the mean at SS (limit 53.3 ps at full
-rate; the farthest is an early one, channel 1's PHY write-data register
-phy_wdata[97]) and the 371 hclk port registers within 5.2 ps (limit 125 ps).
+ck_core, scan_clk for the two scan trees). In run 16 the 1,424 ck_core
+port registers lay within 42.9 ps of the mean at SS (limit 53.3 ps at full
+rate; the farthest is a late one, channel 0's line ingress register
+line_write_data[2], behind one of the tree's far-register buffers) and the
+371 hclk port registers within 5.5 ps (limit 125 ps).
 
 Power and IR drop
 -----------------
@@ -387,7 +388,7 @@ power from that run and the block's M9 straps as the sources.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 14 sign-off)
+   * - figure (run 16 sign-off)
      - full rate
      - low rate
    * - total power, TT, bench activity
@@ -406,7 +407,7 @@ power from that run and the block's M9 straps as the sources.
      - 1.50% (10.5 mV)
      -
    * - static IR drop, VSS
-     - 1.41% (9.9 mV)
+     - 1.46% (10.2 mV)
      -
 
 All of these rest on the SRAMs' typical-only views and are estimates.
@@ -559,11 +560,11 @@ corners are SS, TT and FF.
      - compare_full_rate_<corner>.rpt
 
 The kit has one set of extraction rules, so the SPEF files of the three
-corners hold the same extraction. The views of release 1.0 (run 14) were
+corners hold the same extraction. The views of release 1.1 (run 16) were
 built by `make handoff` from its final database, each Liberty file in a
 session with one corner loaded. Against the block's flat timing in full_rate
 without derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt;
-runs/13_release.rst), inputs lie within 3.8 ps, and the latest
-clock-to-output is 20.5 to 25.4 ps later in the views than flat at SS, 16.1
-to 17.9 ps at TT and 12.7 to 13.7 ps at FF; run 12's comparison is in
-runs/12_views.rst.
+runs/16_far_groups.rst), inputs lie within 4.0 ps, and the latest
+clock-to-output is 20.6 to 26.2 ps later in the views than flat at SS, 16.2
+to 18.4 ps at TT and 12.7 to 13.9 ps at FF; release 1.0's comparison is in
+runs/13_release.rst and run 12's in runs/12_views.rst.

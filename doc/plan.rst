@@ -429,6 +429,10 @@ against 393.7 ps for run 09's own stage, with the skew at 63.0 ps. Runs 11 and
      - 360.6 / 356.1
      - 94.7
      - u_channel1.u_window.g_entry[21].entry_bank[5] (a window field gate)
+   * - 16
+     - 362.6 / 358.9
+     - 97.2
+     - u_channel0.u_window.g_entry[10].entry_bank[0] (a window field gate, behind a far-group buffer)
 
 In both the latest registers sit behind a delay buffer that the builder put
 deep in the gates' tree (run 12 has seven, before the request port gates of
@@ -446,7 +450,12 @@ in runs 13 and 14, the latest fell to 360.6 ps and the earliest to 266.0 ps
 (u_channel0.u_window.g_entry[29].entry_line[6]), so the skew grew to 94.7 ps.
 The latest registers hang on one leaf, clkbuf_2_3__f_u_channel1.u_window.g_entry[21].field_clk,
 whose 9 registers lie 31 to 37 um from it; the same wire misses the clock-pin
-slew at TT (runs/13_release.rst). Both limits stay missed.
+slew at TT (runs/13_release.rst). Run 16 grouped every register more than
+25 um from its leaf buffer under a buffer of its own on the leaf net (410
+registers, 192 buffers): every clock pin then met 60 ps of slew, and the
+registers behind those buffers became the latest, at up to 362.6 ps with the
+earliest at 265.3 ps (runs/16_far_groups.rst). Both limits stay missed; the best
+figures are run 11's.
 
 Sign-off
 --------

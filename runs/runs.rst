@@ -161,3 +161,23 @@ reached, and overflow is the global router's.
      - run 13's routing; sign-off routing, DRC and LVS pass
      - 60,282 synthesized, 66,925 placed
      - 22,444
+   * - 15 tree on M6 and M7
+     - 40dc71c (run 13's stages to the tree)
+     - global route, stopped: still removing overflow (runs/15_clock_layers.rst)
+     - not reached
+     - not reached
+     - not reached
+     - overflow left after 115 extra iterations (session of its own)
+     - not routed
+     - run 13's
+     - 22,444
+   * - 16 far registers grouped
+     - d5e8f55 (run 13's stages to scan; tree and later redone), sign-off again at a27b072
+     - make signoff: GDS, views, whole sign-off and own checks (runs/16_far_groups.rst)
+     - +39.78 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - +2.03 at FF, every mode met
+     - 0 (global route)
+     - router 0 after its ninth pass (1 h 37 min); sign-off routing, DRC and LVS pass
+     - 60,282 synthesized, 66,966 placed
+     - 22,444

@@ -10,33 +10,33 @@ glitch-free clock switch moves the block between full rate (ck_hi,
 937.5 MHz) and low rate (ck_lo, 468.75 MHz) while both channels are in
 self-refresh.
 
-![placement by unit, run 14](runs/14_placement.png)
+![placement by unit, run 16](runs/16_placement.png)
 
-The picture is run 14's final database with the power straps hidden: the 10
+The picture is run 16's final database with the power straps hidden: the 10
 SRAMs in blue, each channel's window, selector, ingress and command encoder,
 the AHB block and the clock switch in colour (scripts/pictures.tcl; the
 congestion map and the clock tree are beside it in runs/).
 
-The design is **not signed off**. Release 1.0 (see Releases) is run 14:
-`make signoff` at 9f5f082 on the build of run 13, itself a `make signoff`
-from a clean checkout of a0a3ee9. Its sign-off ends SIGNOFF OPEN with 28
-checks passing and one open on the pending list: clocks, four register clock
-pins at 82.7 ps of slew at TT against 60, on one leaf of channel 1's window.
-Setup and hold are met in full_rate, low_rate and scan_shift at SS, TT and
-FF, and the IR drop is 1.50%. The project's own clock check still misses:
-ck_core insertion is 360.6 ps against 350 and skew 94.7 ps against 80, and
-in the rate switch with routed delays every full-rate low phase of ck_core
-is shorter than 533 ps (see Open items).
+The design is **signed off**: release 1.1 (see Releases) is run 16, whose
+sign-off ends SIGNOFF PASS with 29 checks passing (`signoff run` at a27b072 on
+the build that `make signoff` made at d5e8f55; synthesis to scan stitching
+were taken by content from run 13, a `make signoff` from a clean checkout of
+a0a3ee9). Setup and hold are met in full_rate, low_rate and scan_shift at
+SS, TT and FF, every clock pin is within 60 ps of slew, and the IR drop is
+1.50%. Two of the project's own checks still miss, and are not part of the
+sign-off: ck_core insertion is 362.6 ps against 350 and skew 97.2 ps against
+80, and in the rate switch with routed delays every full-rate low phase of
+ck_core is shorter than 533 ps (see Open items).
 
 ## Status
 
 Closed: the trial netlist, and the first full pass (run 09: the frozen RTL
 routed to GDS, the whole sign-off in every mode at SS and FF).
 
-Open: closure to SIGNOFF PASS (four clock pins on one leaf, and ck_core
-insertion and skew in the project's own check) and the rate switch with
-routed delays (short low phases from the clock path's duty-cycle
-distortion). Release 1.0 is made (run 14), not signed off.
+Open: closure of the project's own checks (ck_core insertion and skew) and
+the rate switch with routed delays (short low phases from the clock path's
+duty-cycle distortion). Sign-off itself passes (run 16, release 1.1);
+release 1.0 (run 14) was not signed off.
 
 Landed for closure, each with its record in runs/:
 
@@ -67,11 +67,17 @@ Landed for closure, each with its record in runs/:
 - Hand-off views per mode and corner, a checked LEF abstract, a comparison of
   the views against flat timing, and doc/integration.rst.
 - The rate switch on the final netlist with SDF at SS and FF.
+- Clock-pin slew (run 16): the four registers at 82.7 ps in run 14 hung on a
+  leaf that detailed routing built 116 um long, where global route had
+  estimated 33.4 ps; the tree stage now puts the registers more than 25 um
+  from their leaf buffer under a buffer of their own, and the worst clock
+  pin reads 53.4 ps (runs/15_clock_layers.rst, runs/16_far_groups.rst).
 - The selector's Murphi model follows the RTL; mutant 90 is proved
   equivalent by a committed proof (`make proofs`).
 
-Figures come from run 14 (runs/13_release.rst; flow of a0a3ee9 to detailed
-route, ECO stage and later of 9f5f082) unless the table names another run.
+Figures come from run 16 (runs/16_far_groups.rst; flow of d5e8f55, sign-off
+again at a27b072 with the stale pending row removed) unless the table names
+another run.
 
 ## RTL freeze
 
@@ -90,29 +96,29 @@ rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +20.20 ps at SS on extracted wires; met in every mode and corner | run 14 sign-off, 9f5f082 |
-| low rate | 468.75 MHz | setup met at SS, TT and FF (+188.6 ps at SS) | run 14 sign-off |
-| hold | 8 ps uncertainty, at SS and FF | met in every mode: +5.84 ps at FF, +27.90 ps at SS, +15.90 ps at TT (run 11: -6.9 ps at FF) | run 14 sign-off |
-| routing, DRC, LVS | no fault | router 0 after 7 passes in 1 h 35 min on 14 threads; sign-off routing, DRC and LVS pass | run 13 route, run 14 sign-off |
-| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,282 synthesized, 66,925 placed | run 14 sign-off |
-| SLVT share | at most 25% of cells | 10.6% of 66,925 | run 14, check_vt.py |
-| starting utilization | 53% | 52.0% of the frozen core (57.4% placed at the end) | run 13, check_floorplan.py; run 14 sign-off |
-| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 14 sign-off (goals) |
-| ck_core skew | at most 80 ps | 94.7 ps at SS in full_rate and low_rate, extracted (miss; run 12: 82.7, run 11: 76.2) | run 14, check_clock.tcl |
-| ck_core insertion | at most 350 ps | 360.6 ps (full_rate) and 356.1 ps (low_rate) at SS, extracted (miss; run 12: 366.8, run 11: 358.2) | run 14, check_clock.tcl |
-| clock-pin slew | at most 60 ps | 82.7 ps at TT on 4 of 10,637 pins, the registers of channel 1's window entry 21 on leaf clkbuf_2_3__f_u_channel1.u_window.g_entry[21].field_clk, 31 to 37 um from it (miss); every other pin within 60 | run 14 sign-off |
-| port skew | ck_core port registers within 5% of the period (53.3 ps) of the mean | 28.8 ps at SS | run 14 sign-off |
-| static IR drop | at most 3% per rail | 1.50% VDD (10.5 mV), 1.41% VSS (9.9 mV), estimate | run 14 sign-off |
-| power | reported | 101.8 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure (estimate) | run 14 sign-off |
-| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 14 sign-off (bench) |
-| row-hit read latency | at most 6 cycles | 5 | run 14 sign-off (bench) |
-| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 968 requests, with a core reset inside a sequence | 7dfa38c, tests/run_rate_switch.py; final netlist without delays: pass, run 14 |
-| rate switch, final netlist with SDF | as above | run 14 netlist with SDF (sign-off parasitics, one corner a run): nothing lost, duplicated or reordered at SS and FF (968/969 and 969/969 requests, checkers 0 errors); every full-rate low phase under 533 ps: 0.524 ns at the switch output and 0.501 ns at the latest ungated flip-flop at SS, 0.528 and 0.522 ns at FF (miss, duty-cycle distortion of the clock path; no shorter pulse at a switch or a core reset) | run 14 database, probe of c083df6, make rate-switch-delays |
-| scan shift | every chain shifts | 16 chains, no error; SE high at all 9,849,792 scan-cell edges; every crossing register a scan cell | run 14, tests/scan_shift |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 14 sign-off |
-| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | run 14 sign-off |
-| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 14 sign-off |
-| sign-off | SIGNOFF PASS in three modes at SS and FF | SIGNOFF OPEN: 28 checks pass, clocks open on the pending list (four clock pins); runs/signoff.csv | run 14, 9f5f082 |
+| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +39.78 ps at SS, +189.55 at TT, +265.73 at FF on extracted wires; met in every mode and corner | run 16 sign-off, a27b072 |
+| low rate | 468.75 MHz | setup met at SS, TT and FF (+222.93 ps at SS; scan_shift the same) | run 16 sign-off |
+| hold | 8 ps uncertainty, at SS and FF | met in every mode: +2.03 ps at FF, +22.81 ps at SS (scan_shift +29.06), +17.60 ps at TT (run 14: +5.84 at FF) | run 16 sign-off |
+| routing, DRC, LVS | no fault | router 0 after 9 passes in 1 h 37 min on 14 threads (peak 31.3 GB); sign-off routing, DRC and LVS pass | run 16 |
+| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,282 synthesized, 66,966 placed | run 16 sign-off |
+| SLVT share | at most 25% of cells | 11.1% of 66,966 | run 16, check_vt.py |
+| starting utilization | 53% | 52.0% of the frozen core (57.5% placed at the end) | run 13, check_floorplan.py; run 16 sign-off |
+| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 16 sign-off (goals) |
+| ck_core skew | at most 80 ps | 97.2 ps at SS in full_rate and low_rate, extracted (miss; run 14: 94.7, best run 11: 76.2) | run 16, check_clock.tcl |
+| ck_core insertion | at most 350 ps | 362.6 ps (full_rate) and 358.9 ps (low_rate) at SS, extracted (miss; run 14: 360.6, best run 11: 358.2) | run 16, check_clock.tcl |
+| clock-pin slew | at most 60 ps | 53.4 ps at TT, u_channel1.u_window.g_entry[24].entry_row[0]; 0 of 10,637 pins over (run 14: 82.7 ps on 4 pins) | run 16 sign-off |
+| port skew | ck_core port registers within 5% of the period (53.3 ps) of the mean | 42.9 ps at SS (u_channel0.u_line_ingress.line_write_data[2], a late one behind a far-group buffer); hclk 5.5 ps | run 16 sign-off |
+| static IR drop | at most 3% per rail | 1.50% VDD (10.5 mV), 1.46% VSS (10.2 mV), both at SRAM clock buffers, estimate | run 16 sign-off |
+| power | reported | 101.8 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure, 9.2 mW the clock network (estimate) | run 16 sign-off |
+| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 16 sign-off (bench) |
+| row-hit read latency | at most 6 cycles | 5 | run 16 sign-off (bench) |
+| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 968 requests, with a core reset inside a sequence | 7dfa38c, tests/run_rate_switch.py; final netlist without delays: pass, run 16 |
+| rate switch, final netlist with SDF | as above | run 16 netlist with SDF (sign-off parasitics, one corner a run): nothing lost, duplicated or reordered at SS and FF (968/969 and 969/969 requests, checkers 0 errors); every full-rate low phase under 533 ps: 0.524 ns at the switch output and 0.501 ns at the latest ungated flip-flop (u_channel1.u_window.line_ready[29]) at SS, 0.528 and 0.525 ns at FF (miss, duty-cycle distortion of the clock path; no shorter pulse at a switch or a core reset) | run 16 database, make rate-switch-delays |
+| scan shift | every chain shifts | 16 chains, no error | run 16, tests/scan_shift |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 16 sign-off |
+| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | run 16 sign-off |
+| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 16 sign-off |
+| sign-off | SIGNOFF PASS in three modes at SS and FF | **SIGNOFF PASS**: 29 checks pass; not applicable: frozen, antenna, rebuilt, levels, faults | run 16, sign-off at a27b072 |
 
 ## Documents
 
@@ -171,9 +177,8 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| clock-pin slew | 82.7 ps at TT against 60 on four registers of one leaf, clkbuf_2_3__f_u_channel1.u_window.g_entry[21].field_clk, a BUFx24 at SLVT with its 9 registers 31 to 37 um away (run 14); no route-free change reaches them. Three runs each closed the miss before: run 11 u_enable_hi (68.0 ps), moved to its gate's net; run 12 one register 48 um from its leaf (85.15 ps), now buffered by the tree stage; the next step would be a lower distance threshold or a leaf size limit at the tree |
-| ck_core insertion and skew | 360.6 ps (356.1 at low rate) and 94.7 ps in run 14 against 350 and 80; the latest registers are the same leaf's as the clock-pin miss, and the earliest (266.0 ps, channel 0's window entry 29) came earlier once the delay buffers of the gates' tree were bypassed. Best so far: run 11, 358.2 ps with 76.2 ps of skew |
-| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 14: 0.501 ns at SS and 0.522 ns at FF at the latest ungated flip-flop; run 14's own run probed a gated register, and the probe now skips those) |
+| ck_core insertion and skew | 362.6 ps (358.9 at low rate) and 97.2 ps in run 16 against 350 and 80; the latest registers are the far registers that the tree stage groups under a buffer of their own, which cured the clock-pin slew (run 14: 82.7 ps on four pins; run 16: 53.4 ps) and adds that buffer to their leaf's wire; the earliest (265.3 ps) are channel 0's window entry 29 line registers. Attempts: runs 11 (358.2 ps, 76.2 ps, the best), 12, 14 and 16 (signoff/pending). Routing the tree on M6 and M7 alone, whose resistance what-if gave 332.8 ps and 80.4 ps, did not converge in global route (run 15, runs/15_clock_layers.rst) |
+| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 16: 0.524 ns at the switch output and 0.501 ns at the latest ungated flip-flop at SS, 0.528 and 0.525 ns at FF; run 14: 0.501 and 0.522 ns); no attempt at the clock path's rise and fall balance has been made |
 | tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13 and on run 14's during run 15, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 after the first report of worst slack, +164.36 ps). `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
 | ECO patch route | a patch route of 64 changed nets on run 11's database covered the whole die in its first pass and left 662 faults (runs/12_closure.rst), so the ECO stage makes route-free changes only |
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
@@ -186,10 +191,13 @@ own targets that are missed or not yet measured on the routed design.
 
 | version | commit | run | verdict | open |
 |---|---|---|---|---|
+| 1.1 (tag v1.1) | a27b072 | run 16: `make signoff THREADS=14` at d5e8f55 (synthesis to scan stitching taken by content from run 13; the tree stage and all after it redone), then `signoff run` at a27b072 on the same build with the stale clocks row removed from the pending list | **SIGNOFF PASS**, 29 checks | own checks: ck_core insertion 362.6 ps and skew 97.2 ps against 350 and 80, the rate switch with routed delays (short full-rate low phases) |
 | 1.0 (tag v1.0) | 9f5f082 | run 14: `make signoff THREADS=14` at 9f5f082 on the build of run 13, a `make signoff` from a clean checkout of a0a3ee9 with an empty build folder; stages whose inputs were unchanged (synthesis to detailed route) were taken from run 13, the ECO stage and all after it were redone | SIGNOFF OPEN, not signed off: 28 checks pass, clocks open | clocks (four clock pins at 82.7 ps against 60); own checks: ck_core insertion 360.6 ps and skew 94.7 ps against 350 and 80, the rate switch with routed delays (short full-rate low phases) |
 
-Release 1.0 is **not signed off**: only SIGNOFF PASS is. It is the best routed
-database so far, handed over with its views (`make handoff`), the records in
-runs/13_release.rst and the pending rows in signoff/pending, each with its
-best figure and cause. The tag points at the commit that run 14 ran; the
-records that describe it came after.
+Release 1.1 is **signed off** (SIGNOFF PASS). It is handed over with its
+views (`make handoff`), the records in runs/16_far_groups.rst and the pending
+rows of the project's own checks in signoff/pending, each with its best figure
+and cause; those rows are not part of the sign-off. `signoff run --release`
+was not run. The tag points at the commit whose sign-off passed; the records
+that describe it came after. Release 1.0 was not signed off (SIGNOFF OPEN, four
+clock pins).
