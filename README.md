@@ -185,6 +185,8 @@ own targets that are missed or not yet measured on the routed design.
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
 | bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped at low rate or in self-refresh is not covered; CI runs one seed |
+| hold margin at FF | +2.03 ps in every mode at FF in run 16 (run 14: +5.84), met but thin: the ECO stage stops at a 2 ps hold target, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing'), so the parent should time the block's boundary flat (doc/integration.rst) |
+| ck_core port skew | 42.9 ps at SS in run 16 against 53.3 (run 14: 28.8): the farthest port register, u_channel0.u_line_ingress.line_write_data[2], sits behind a far-register buffer of the tree |
 | view models | the Liberty views carry no OCV and no earliest clock-to-output, so hold on block outputs must be timed flat (doc/integration.rst) |
 
 ## Releases
