@@ -14,8 +14,12 @@ with a BUFx12f at SLVT at its centre on the same leaf net.
 The sign-off of that run ended SIGNOFF FAIL with one item only: nothing
 failed under the pending row pinyon_sched:clocks, so the row had to go. The row
 was removed (a27b072) and `signoff run signoff/pinyon_sched.toml` ran again on
-a copy of the same build folder at a27b072, with no stage redone; its verdict is
-given below.
+a copy of the same build folder at a27b072, with no stage redone: SIGNOFF
+PASS, 29 checks passed, not applicable frozen, antenna, rebuilt, levels and
+faults. `signoff run signoff/pinyon_sched.toml --release` on that build then
+ended SIGNOFF PASS too, with the release bars met and every figure equal to the
+plain run's. Local `make ci THREADS=8` on a clean worktree of 66673bc: 7
+passed, 0 failed, about 16 minutes.
 
 Stages
 ------

@@ -199,7 +199,8 @@ own targets that are missed or not yet measured on the routed design.
 Release 1.1 is **signed off** (SIGNOFF PASS). It is handed over with its
 views (`make handoff`), the records in runs/16_far_groups.rst and the pending
 rows of the project's own checks in signoff/pending, each with its best figure
-and cause; those rows are not part of the sign-off. `signoff run --release`
-was not run. The tag points at the commit whose sign-off passed; the records
+and cause; those rows are not part of the sign-off. `signoff run --release` on the
+same build at a27b072 also ended SIGNOFF PASS, 29 checks, with every figure
+equal to the plain run's. The tag points at the commit whose sign-off passed; the records
 that describe it came after. Release 1.0 was not signed off (SIGNOFF OPEN, four
 clock pins).
