@@ -175,6 +175,23 @@ foreach inst [$block getInsts] {
 }
 puts "ck_core tree: [expr {[llength $bypassed] / 2}] buffers bypassed"
 
+# Tree buffers: each BUFx24 that the builder placed on a clock net becomes a BUFx16f. In run 16's routed tree
+# every BUFx24 stage delayed a falling edge about 3 ps more than a rising one at SS (the full-rate low phase at
+# the latest ungated register was 32 ps short of half the period, the pulse check of the rate switch), and its
+# delay at the tree's loads was above a BUFx16f's. On run 16's extracted wires the swap read 14.7 ps less
+# insertion at the latest register and 6.8 ps less rise-to-fall difference at SS (runs/17_balanced_tree.rst).
+# A BUFx16f is narrower than a BUFx24 with the same origin, so the swap makes no overlap.
+set tree_swaps 0
+set bufx16f [$db findMaster BUFx16f_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx24_ASAP7_75t_SL"} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  $inst swapMaster $bufx16f
+  incr tree_swaps
+}
+puts "ck_core tree: $tree_swaps BUFx24 made BUFx16f"
+
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
