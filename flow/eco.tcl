@@ -101,6 +101,17 @@ set setup_keep 5.0
 set slew_limit 288.0
 set swaps 0
 
+# The database instance of a timer's cell name. The database keeps the brackets of flattened names escaped
+# (clkbuf_1_0__f_u_channel0.u_window.g_entry\[29\].line_clk), so a lookup by the timer's name finds nothing
+# there: until run 17 every swap below skipped such cells without a word.
+proc db_inst {inst_name} {
+  set cell [get_cells -quiet $inst_name]
+  if {$cell eq ""} {
+    error "no cell $inst_name"
+  }
+  return [sta::sta_to_db_inst $cell]
+}
+
 proc flavour {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
     return [list $stem $vt]
@@ -147,7 +158,7 @@ proc max_slew {pins} {
 # setup. Kept when the guard holds, undone otherwise.
 proc try_swap {inst_name direction} {
   global db block setup_keep hold_target slew_limit swaps
-  set inst [$block findInst $inst_name]
+  set inst [db_inst $inst_name]
   if {$inst eq "NULL" || [$inst isFixed]} { return 0 }
   set master [$inst getMaster]
   if {[$master isBlock]} { return 0 }
@@ -224,6 +235,134 @@ proc endpoint_slack {end kind} {
   return [get_property [get_pins $end] [expr {$kind eq "min" ? "slack_min" : "slack_max"}]]
 }
 
+# Clock skew. The ck_core skew target is 80 ps between the earliest and the latest register at SS on extracted
+# wires (scripts/check_clock.tcl measures it). Run 16 read 97.2 ps: a few line-clock leaves of channel 0 sit close
+# to the root (earliest 265.3 ps against a latest of 362.6). A clock buffer or clock gate that drives registers
+# earlier than the latest register less the target is slowed a flavour step at a time, SL to L to R. The layout
+# stays the same, as for the swaps below. A step is kept when no register becomes later than the latest one was,
+# and when setup at SS and hold at both corners stay at or above the smaller of their figure before the step and
+# the margins above; otherwise it is undone and the driver one level up is tried, which must pass the same test.
+set skew_target 76.0
+# Sign-off holds clock pins to 60 ps at TT; slews at SS are the larger, so a step that leaves any pin of the
+# driven net over 57 ps at SS is undone.
+set clock_slew_limit 57.0
+set skew_swaps 0
+
+proc core_arrivals {} {
+  set found {}
+  foreach pin [all_registers -clock ck_core -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no arrival at [get_full_name $pin]"
+    }
+    lappend found [list $arrival $pin]
+  }
+  return [lsort -real -index 0 $found]
+}
+
+proc global_slacks {} {
+  return [list [worst_slack -corner ss -max] [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
+}
+
+# the driving instance of a pin's net, if it is a buffer or a clock gate on the clock
+proc clock_driver {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^(BUF|ICG|HB)} [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst_name} {
+  set cell [get_cells $inst_name]
+  foreach name {A CLK} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {$pin ne ""} { return $pin }
+  }
+  return ""
+}
+
+proc skew_swap {inst_name latest} {
+  global db block setup_keep hold_target swaps skew_swaps clock_slew_limit
+  set inst [db_inst $inst_name]
+  if {$inst eq "NULL" || [$inst isFixed]} { return 0 }
+  set master [$inst getMaster]
+  set parts [flavour [$master getName]]
+  if {$parts eq ""} { return 0 }
+  lassign $parts stem vt
+  set next [dict get {SL L L R R {}} $vt]
+  if {$next eq ""} { return 0 }
+  set target [$db findMaster $stem$next]
+  if {$target eq "NULL"} { return 0 }
+  lassign [global_slacks] setup_before hold_ff_before hold_ss_before
+  $inst swapMaster $target
+  lassign [global_slacks] setup_after hold_ff_after hold_ss_after
+  set new_latest [lindex [core_arrivals] end 0]
+  set slew [max_slew [get_pins -of_objects [get_nets -of_objects [output_pins $inst_name]]]]
+  set ok [expr {$new_latest <= $latest + 0.01 && $slew <= $clock_slew_limit \
+    && $setup_after >= min($setup_keep, $setup_before) \
+    && $hold_ff_after >= min($hold_target, $hold_ff_before) \
+    && $hold_ss_after >= min($hold_target, $hold_ss_before)}]
+  if {!$ok} {
+    puts [format "skew: %s to %s undone: latest %.2f (before %.2f), setup ss %.2f (%.2f), hold ff %.2f (%.2f), hold ss %.2f (%.2f), slew %.1f ps" \
+      $inst_name $next $new_latest $latest $setup_after $setup_before $hold_ff_after $hold_ff_before $hold_ss_after $hold_ss_before $slew]
+    $inst swapMaster $master
+    return 0
+  }
+  incr swaps
+  incr skew_swaps
+  puts [format "skew: %s %s -> %s" $inst_name [$master getName] [$target getName]]
+  return 1
+}
+
+set arrivals [core_arrivals]
+set latest [lindex $arrivals end 0]
+puts [format "skew at ss before: earliest %.1f ps (%s), latest %.1f ps (%s), %.1f ps; %d registers (arrivals include the board's driver at the clock pin)" \
+  [lindex $arrivals 0 0] [get_full_name [lindex $arrivals 0 1]] $latest [get_full_name [lindex $arrivals end 1]] \
+  [expr {$latest - [lindex $arrivals 0 0]}] [llength $arrivals]]
+set refused {}
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [core_arrivals]
+  set floor [expr {$latest - $skew_target}]
+  set drivers {}
+  foreach item $arrivals {
+    lassign $item arrival pin
+    if {$arrival >= $floor} break
+    set driver [clock_driver $pin]
+    if {$driver eq ""} {
+      error "register clock pin [get_full_name $pin] has no buffer or clock gate as its driver"
+    }
+    if {$driver ni $drivers} { lappend drivers $driver }
+  }
+  if {[llength $drivers] == 0} break
+  set progress 0
+  foreach driver $drivers {
+    # the driver itself, else each level above it in turn
+    set candidate $driver
+    for {set level 0} {$level < 3 && $candidate ne ""} {incr level} {
+      if {$candidate ni $refused} {
+        if {[skew_swap $candidate $latest]} {
+          incr progress
+          break
+        }
+        lappend refused $candidate
+      }
+      set input [clock_input $candidate]
+      set candidate [expr {$input eq "" ? "" : [clock_driver $input]}]
+    }
+  }
+  puts "skew round $round: [llength $drivers] drivers of registers under [format %.1f $floor] ps, $progress steps kept"
+  if {$progress == 0} break
+}
+set arrivals [core_arrivals]
+puts [format "skew at ss after: earliest %.1f ps (%s), latest %.1f ps, %.1f ps; %d clock buffer and gate steps" \
+  [lindex $arrivals 0 0] [get_full_name [lindex $arrivals 0 1]] [lindex $arrivals end 0] \
+  [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}] $skew_swaps]
+report_slack "after skew swaps"
+
 # Slew: sign-off holds every pin to Liberty's 320 ps at SS. In run 13 the net of the clock switch's enable
 # register u_enable_hi (a DFFLQNx1 driving the AND2x6 of its gate and an OR3) read 355 ps after detailed route,
 # where global route had seen it under its repair margin. The driver of each net over the target is made faster a
@@ -259,7 +398,7 @@ proc slew_violators {target} {
 proc slew_swap {driver_pin} {
   global db block hold_target slew_target swaps
   set inst_name [get_full_name [get_cells -of_objects $driver_pin]]
-  set inst [$block findInst $inst_name]
+  set inst [db_inst $inst_name]
   if {$inst eq "NULL" || [$inst isFixed]} { return 0 }
   set kept 0
   for {set step 0} {$step < 2} {incr step} {
