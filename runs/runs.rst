@@ -181,3 +181,13 @@ reached, and overflow is the global router's.
      - router 0 after its ninth pass (1 h 37 min); sign-off routing, DRC and LVS pass
      - 60,282 synthesized, 66,966 placed
      - 22,444
+   * - 17 BUFx16f tree, ECO skew step
+     - 0d2b0a2 to detailed route (run 16's stages to scan), 124e439 from the ECO stage, sign-off again at e656723
+     - make signoff: GDS, views, whole sign-off and own checks; ck_core insertion and skew met (runs/17_balanced_tree.rst)
+     - +30.81 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - +5.67 at FF, every mode met
+     - 0 (global route)
+     - router 0 after its ninth pass (1 h 20 min); sign-off routing, DRC and LVS pass
+     - 60,282 synthesized, 66,861 placed
+     - 22,444
