@@ -43,7 +43,7 @@ layers, successive pins alternate between them, starting with the first.
 On the north edge the alternation runs across all groups, so scan_clk is on
 M5 and scan_en on M7. Bus bits are in ascending order. The spans below are
 the pin centres in the abstract of run 09 (y on the west and east edges, x
-on the north edge); the abstracts of run 12, run 14 (release 1.0) and run 16 (release 1.1) have every pin,
+on the north edge); the abstracts of run 12, run 14 (release 1.0), run 16 (release 1.1) and run 17 (release 1.2) have every pin,
 supply pins included, at the same places.
 
 .. list-table::
@@ -209,11 +209,11 @@ parent must therefore clock the neighbor's and the PHY's registers on these
 interfaces with the clock that ck_core carries in the mode (ck_hi at full
 rate, ck_lo at low rate).
 
-In run 16 (release 1.1), at SS on extracted wires, the latest ck_core
-register saw the edge 362.6 ps after the ck_hi pin (358.9 ps after ck_lo in
-low_rate), and the skew was 97.2 ps (pinyon-sched plan, section Clock
-insertion budget).
-Insertion and skew miss their limits of 350 and 80 ps, an open item.
+In run 17 (release 1.2), at SS on extracted wires, the latest ck_core
+register saw the edge 343.2 ps after the ck_hi pin (339.6 ps after ck_lo in
+low_rate), and the skew was 76.0 ps, within the limits of 350 and 80 ps
+(pinyon-sched plan, section Clock insertion budget). Release 1.1 (run 16)
+read 362.6 ps and 97.2 ps.
 
 Modes
 -----
@@ -335,41 +335,41 @@ insertion directly.
      - source
    * - ck_core
      - full_rate
-     - 313.1
-     - 243.7
-     - 208.3
-     - run 16 sign-off, clock check
+     - 289.0
+     - 222.5
+     - 188.5
+     - run 17 sign-off, clock check
    * - ck_core
      - low_rate
-     - 310.9
-     - 242.4
-     - 207.3
-     - run 16 sign-off, clock check
+     - 287.2
+     - 221.4
+     - 187.6
+     - run 17 sign-off, clock check
    * - hclk
      - full_rate, low_rate
-     - 133.4
-     - 103.7
-     - 88.2
-     - run 16 sign-off, clock check
+     - 122.9
+     - 94.2
+     - 79.1
+     - run 17 sign-off, clock check
    * - scan_ck_core (ck_core tree)
      - scan_shift
-     - 340.8
-     - 258.6
-     - 215.3
-     - run 16 sign-off, clock check
+     - 351.7
+     - 264.9
+     - 219.3
+     - run 17 sign-off, clock check
    * - scan_hclk (hclk tree)
      - scan_shift
-     - 232.6
-     - 170.9
-     - 138.0
-     - run 16 sign-off, clock check
+     - 240.0
+     - 172.9
+     - 138.4
+     - run 17 sign-off, clock check
 
 The mean arrivals are counted from the clock pin (ck_hi or ck_lo for
-ck_core, scan_clk for the two scan trees). In run 16 the 1,424 ck_core
-port registers lay within 42.9 ps of the mean at SS (limit 53.3 ps at full
+ck_core, scan_clk for the two scan trees). In run 17 the 1,424 ck_core
+port registers lay within 38.1 ps of the mean at SS (limit 53.3 ps at full
 rate; the farthest is a late one, channel 0's line ingress register
 line_write_data[2], behind one of the tree's far-register buffers) and the
-371 hclk port registers within 5.5 ps (limit 125 ps).
+371 hclk port registers within 5.3 ps (limit 125 ps).
 
 Power and IR drop
 -----------------
@@ -388,26 +388,26 @@ power from that run and the block's M9 straps as the sources.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 16 sign-off)
+   * - figure (run 17 sign-off)
      - full rate
      - low rate
    * - total power, TT, bench activity
-     - 101.8 mW
+     - 99.4 mW
      - not measured
    * - SRAMs' share (their views' stated power)
      - 81.5 mW
      - not measured
    * - clock network
-     - 9.2 mW
+     - 6.8 mW
      - not measured
    * - leakage
      - 1.5 mW
      - not measured
    * - static IR drop, VDD
-     - 1.50% (10.5 mV)
+     - 1.51% (10.6 mV)
      -
    * - static IR drop, VSS
-     - 1.46% (10.2 mV)
+     - 1.35% (9.5 mV)
      -
 
 All of these rest on the SRAMs' typical-only views and are estimates.
@@ -560,11 +560,11 @@ corners are SS, TT and FF.
      - compare_full_rate_<corner>.rpt
 
 The kit has one set of extraction rules, so the SPEF files of the three
-corners hold the same extraction. The views of release 1.1 (run 16) were
+corners hold the same extraction. The views of release 1.2 (run 17) were
 built by `make handoff` from its final database, each Liberty file in a
 session with one corner loaded. Against the block's flat timing in full_rate
-without derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt;
-runs/16_far_groups.rst), inputs lie within 4.0 ps, and the latest
-clock-to-output is 20.6 to 26.2 ps later in the views than flat at SS, 16.2
-to 18.4 ps at TT and 12.7 to 13.9 ps at FF; release 1.0's comparison is in
-runs/13_release.rst and run 12's in runs/12_views.rst.
+without derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt of
+run 17), inputs lie within 4.3 ps, and the latest clock-to-output is 21.6 to
+25.9 ps later in the views than flat at SS, 17.0 to 18.2 ps at TT and 13.2 to
+14.1 ps at FF; release 1.1's comparison is in runs/16_far_groups.rst, release
+1.0's in runs/13_release.rst and run 12's in runs/12_views.rst.

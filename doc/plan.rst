@@ -433,6 +433,10 @@ against 393.7 ps for run 09's own stage, with the skew at 63.0 ps. Runs 11 and
      - 362.6 / 358.9
      - 97.2
      - u_channel0.u_window.g_entry[10].entry_bank[0] (a window field gate, behind a far-group buffer)
+   * - 17 (release 1.2)
+     - 343.2 / 339.6
+     - 76.0
+     - u_channel1.u_window.g_entry[0].entry_row[10]
 
 In both the latest registers sit behind a delay buffer that the builder put
 deep in the gates' tree (run 12 has seven, before the request port gates of
@@ -454,8 +458,20 @@ slew at TT (runs/13_release.rst). Run 16 grouped every register more than
 25 um from its leaf buffer under a buffer of its own on the leaf net (410
 registers, 192 buffers): every clock pin then met 60 ps of slew, and the
 registers behind those buffers became the latest, at up to 362.6 ps with the
-earliest at 265.3 ps (runs/16_far_groups.rst). Both limits stay missed; the best
-figures are run 11's.
+earliest at 265.3 ps (runs/16_far_groups.rst).
+
+Run 17 met both limits in both modes (runs/17_balanced_tree.rst). The tree
+stage makes each BUFx24 of the tree a BUFx16f, which is faster at the tree's
+loads: on run 16's extracted wires this read 14.7 ps less at the latest
+register, and the routed run 17 read 343.2 ps (full_rate) and 339.6 ps
+(low_rate). The skew is then set in the ECO stage on extracted wires: the
+clock buffers and gates of the registers that arrive more than 76 ps before
+the latest one are slowed a threshold flavour step at a time, with the layout
+unchanged, so long as no register becomes later than the latest, setup and
+hold keep their margins and no clock pin of the driven net goes over 57 ps of
+slew at SS. In run 17 that took 362 steps and brought the skew from 96.7 to
+76.0 ps, the earliest register now u_channel0.u_window.g_entry[19].wait_count[5]
+at 267.3 ps. The margin on insertion is 6.8 ps and on skew 4.0 ps.
 
 Sign-off
 --------

@@ -25,8 +25,8 @@ Changes against run 16:
 What-ifs on run 16's routed tree
 --------------------------------
 
-scripts/clock_whatif.tcl reads run 16's final database with sign-off's SPEF of
-one corner, times ck_core as scripts/check_clock.tcl does (from the clock pin,
+scripts/clock_whatif.tcl reads run 16's signed-off database (eco.odb) with the SPEF of
+one corner from its sign-off, times ck_core as scripts/check_clock.tcl does (from the clock pin,
 no board driver there), and then swaps cells in the timer only, on the same
 extracted wires. "Difference" is the arrival of the falling edge less that of
 the rising edge, less half the full-rate period: a positive figure shortens
@@ -127,7 +127,11 @@ Sign-off (run 17's build)
 
 `signoff run signoff/pinyon_sched.toml` at e656723 on run 17's build, no
 stage redone: SIGNOFF PASS, 29 checks passed, not applicable frozen, antenna,
-rebuilt, levels and faults. (The sign-off inside `make signoff` at 124e439
+rebuilt, levels and faults. `signoff run signoff/pinyon_sched.toml --release` at
+2dc1d14 (the clock_insertion pending row removed) on the same build: SIGNOFF
+PASS, 29 checks, release bars met, every figure below equal to the plain
+run's. Local `make ci THREADS=4` on a clean worktree of e656723: 7 passed, 0
+failed. (The sign-off inside `make signoff` at 124e439
 had failed on the record alone: power 99.392 mW against the recorded 101.77.)
 
 - setup, SS / TT / FF: full_rate +30.81 / +186.22 / +263.25 ps; low_rate and

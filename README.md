@@ -10,33 +10,34 @@ glitch-free clock switch moves the block between full rate (ck_hi,
 937.5 MHz) and low rate (ck_lo, 468.75 MHz) while both channels are in
 self-refresh.
 
-![placement by unit, run 16](runs/16_placement.png)
+![placement by unit, run 17](runs/17_placement.png)
 
-The picture is run 16's final database with the power straps hidden: the 10
+The picture is run 17's final database with the power straps hidden: the 10
 SRAMs in blue, each channel's window, selector, ingress and command encoder,
 the AHB block and the clock switch in colour (scripts/pictures.tcl; the
 congestion map and the clock tree are beside it in runs/).
 
-The design is **signed off**: release 1.1 (see Releases) is run 16, whose
-sign-off ends SIGNOFF PASS with 29 checks passing (`signoff run` at a27b072 on
-the build that `make signoff` made at d5e8f55; synthesis to scan stitching
-were taken by content from run 13, a `make signoff` from a clean checkout of
+The design is **signed off**: release 1.2 (see Releases) is run 17, whose
+sign-off ends SIGNOFF PASS with 29 checks passing (`signoff run --release` at
+2dc1d14 on the build that `make route` made at 0d2b0a2 and `make signoff` at
+124e439; synthesis to scan stitching were taken by content from run 16's
+build, whose own came from run 13, a `make signoff` from a clean checkout of
 a0a3ee9). Setup and hold are met in full_rate, low_rate and scan_shift at
-SS, TT and FF, every clock pin is within 60 ps of slew, and the IR drop is
-1.50%. Two of the project's own checks still miss, and are not part of the
-sign-off: ck_core insertion is 362.6 ps against 350 and skew 97.2 ps against
-80, and in the rate switch with routed delays every full-rate low phase of
-ck_core is shorter than 533 ps (see Open items).
+SS, TT and FF, every clock pin is within 60 ps of slew, the IR drop is 1.51%,
+and ck_core insertion (343.2 ps) and skew (76.0 ps) meet 350 and 80 in both
+functional modes. One of the project's own checks still misses, and is not
+part of the sign-off: in the rate switch with routed delays every full-rate
+low phase of ck_core is shorter than 533 ps (see Open items).
 
 ## Status
 
 Closed: the trial netlist, and the first full pass (run 09: the frozen RTL
 routed to GDS, the whole sign-off in every mode at SS and FF).
 
-Open: closure of the project's own checks (ck_core insertion and skew) and
-the rate switch with routed delays (short low phases from the clock path's
-duty-cycle distortion). Sign-off itself passes (run 16, release 1.1);
-release 1.0 (run 14) was not signed off.
+Open: the rate switch with routed delays (short full-rate low phases from
+the clock path's duty-cycle distortion), the one own check of the closure
+milestone that still misses. Sign-off passes (run 17, release 1.2; run 16,
+release 1.1); release 1.0 (run 14) was not signed off.
 
 Landed for closure, each with its record in runs/:
 
@@ -72,12 +73,19 @@ Landed for closure, each with its record in runs/:
   estimated 33.4 ps; the tree stage now puts the registers more than 25 um
   from their leaf buffer under a buffer of their own, and the worst clock
   pin reads 53.4 ps (runs/15_clock_layers.rst, runs/16_far_groups.rst).
+- ck_core insertion and skew (run 17): the tree's BUFx24 became BUFx16f,
+  which are faster at the tree's loads (latest register 362.6 to 343.2 ps),
+  and the ECO stage slows the clock buffers and gates of the earliest
+  registers a threshold flavour step at a time under setup, hold, slew and
+  latest-arrival guards (skew 96.7 to 76.0 ps, 362 steps). The same run found
+  that the ECO stage's swaps had skipped every cell with brackets in its name
+  (runs/17_balanced_tree.rst).
 - The selector's Murphi model follows the RTL; mutant 90 is proved
   equivalent by a committed proof (`make proofs`).
 
-Figures come from run 16 (runs/16_far_groups.rst; flow of d5e8f55, sign-off
-again at a27b072 with the stale pending row removed) unless the table names
-another run.
+Figures come from run 17 (runs/17_balanced_tree.rst; flow of 0d2b0a2 to
+detailed route and of 124e439 from the ECO stage, sign-off again at e656723
+and 2dc1d14) unless the table names another run.
 
 ## RTL freeze
 
@@ -96,29 +104,29 @@ rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +39.78 ps at SS, +189.55 at TT, +265.73 at FF on extracted wires; met in every mode and corner | run 16 sign-off, a27b072 |
-| low rate | 468.75 MHz | setup met at SS, TT and FF (+222.93 ps at SS; scan_shift the same) | run 16 sign-off |
-| hold | 8 ps uncertainty, at SS and FF | met in every mode: +2.03 ps at FF, +22.81 ps at SS (scan_shift +29.06), +17.60 ps at TT (run 14: +5.84 at FF) | run 16 sign-off |
-| routing, DRC, LVS | no fault | router 0 after 9 passes in 1 h 37 min on 14 threads (peak 31.3 GB); sign-off routing, DRC and LVS pass | run 16 |
-| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,282 synthesized, 66,966 placed | run 16 sign-off |
-| SLVT share | at most 25% of cells | 11.1% of 66,966 | run 16, check_vt.py |
-| starting utilization | 53% | 52.0% of the frozen core (57.5% placed at the end) | run 13, check_floorplan.py; run 16 sign-off |
-| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 16 sign-off (goals) |
-| ck_core skew | at most 80 ps | 97.2 ps at SS in full_rate and low_rate, extracted (miss; run 14: 94.7, best run 11: 76.2) | run 16, check_clock.tcl |
-| ck_core insertion | at most 350 ps | 362.6 ps (full_rate) and 358.9 ps (low_rate) at SS, extracted (miss; run 14: 360.6, best run 11: 358.2) | run 16, check_clock.tcl |
-| clock-pin slew | at most 60 ps | 53.4 ps at TT, u_channel1.u_window.g_entry[24].entry_row[0]; 0 of 10,637 pins over (run 14: 82.7 ps on 4 pins) | run 16 sign-off |
-| port skew | ck_core port registers within 5% of the period (53.3 ps) of the mean | 42.9 ps at SS (u_channel0.u_line_ingress.line_write_data[2], a late one behind a far-group buffer); hclk 5.5 ps | run 16 sign-off |
-| static IR drop | at most 3% per rail | 1.50% VDD (10.5 mV), 1.46% VSS (10.2 mV), both at SRAM clock buffers, estimate | run 16 sign-off |
-| power | reported | 101.8 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure, 9.2 mW the clock network (estimate) | run 16 sign-off |
-| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 16 sign-off (bench) |
-| row-hit read latency | at most 6 cycles | 5 | run 16 sign-off (bench) |
-| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 968 requests, with a core reset inside a sequence | 7dfa38c, tests/run_rate_switch.py; final netlist without delays: pass, run 16 |
-| rate switch, final netlist with SDF | as above | run 16 netlist with SDF (sign-off parasitics, one corner a run): nothing lost, duplicated or reordered at SS and FF (968/969 and 969/969 requests, checkers 0 errors); every full-rate low phase under 533 ps: 0.524 ns at the switch output and 0.501 ns at the latest ungated flip-flop (u_channel1.u_window.line_ready[29]) at SS, 0.528 and 0.525 ns at FF (miss, duty-cycle distortion of the clock path; no shorter pulse at a switch or a core reset) | run 16 database, make rate-switch-delays |
-| scan shift | every chain shifts | 16 chains, no error | run 16, tests/scan_shift |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 16 sign-off |
-| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | run 16 sign-off |
-| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 16 sign-off |
-| sign-off | SIGNOFF PASS in three modes at SS and FF | **SIGNOFF PASS**: 29 checks pass; not applicable: frozen, antenna, rebuilt, levels, faults | run 16, sign-off at a27b072 |
+| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +30.81 ps at SS, +186.22 at TT, +263.25 at FF on extracted wires; met in every mode and corner (run 16: +39.78 at SS) | run 17 sign-off, e656723 |
+| low rate | 468.75 MHz | setup met at SS, TT and FF (+226.50 ps at SS; scan_shift the same) | run 17 sign-off |
+| hold | 8 ps uncertainty, at SS and FF | met in every mode: +5.67 ps at FF, +18.77 ps at SS, +10.55 ps at TT (run 16: +2.03 at FF) | run 17 sign-off |
+| routing, DRC, LVS | no fault | router 0 after 9 passes in 1 h 20 min on 14 threads (peak 31.1 GB); sign-off routing, DRC and LVS pass | run 17 |
+| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,282 synthesized, 66,861 placed | run 17 sign-off |
+| SLVT share | at most 25% of cells | 10.6% of 66,861 | run 17, check_vt.py |
+| starting utilization | 53% | 52.0% of the frozen core (57.0% placed at the end) | run 13, check_floorplan.py; run 17 sign-off |
+| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 17 sign-off (goals) |
+| ck_core skew | at most 80 ps | 76.0 ps at SS in full_rate and low_rate, extracted (run 16: 97.2, run 11: 76.2) | run 17, check_clock.tcl |
+| ck_core insertion | at most 350 ps | 343.2 ps (full_rate) and 339.6 ps (low_rate) at SS, extracted (run 16: 362.6 and 358.9) | run 17, check_clock.tcl |
+| clock-pin slew | at most 60 ps | 49.9 ps at TT, u_channel0.u_window.g_entry[1].entry_row[7]; 0 of 10,637 pins over (run 16: 53.4 ps) | run 17 sign-off |
+| port skew | ck_core port registers within 5% of the period (53.3 ps) of the mean | 38.1 ps at SS (u_channel0.u_line_ingress.line_write_data[2]); hclk 5.3 ps | run 17 sign-off |
+| static IR drop | at most 3% per rail | 1.51% VDD (10.6 mV), 1.35% VSS (9.5 mV), both at the clock buffer of channel 1's line RAM 0, estimate | run 17 sign-off |
+| power | reported | 99.4 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure, 6.8 mW the clock network (estimate) | run 17 sign-off |
+| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 17 sign-off (bench) |
+| row-hit read latency | at most 6 cycles | 5 | run 17 sign-off (bench) |
+| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 968 requests, with a core reset inside a sequence | 7dfa38c, tests/run_rate_switch.py; final netlist without delays: pass, run 17 |
+| rate switch, final netlist with SDF | as above | run 17 netlist with SDF (sign-off parasitics, one corner a run): nothing lost, duplicated or reordered at SS and FF (968/969 and 969/969 requests, checkers 0 errors); every full-rate low phase under 533 ps: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop (u_channel0.u_line_ingress.released[104]) at SS, 0.529 and 0.523 ns at FF (miss, duty-cycle distortion of the clock path; no shorter pulse at a switch or a core reset; run 16: 0.524 and 0.501 ns at SS) | run 17 database, make rate-switch-delays |
+| scan shift | every chain shifts | 16 chains, no error | run 17, tests/scan_shift (models of e656723) |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 17 sign-off |
+| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | run 17 sign-off |
+| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 17 sign-off |
+| sign-off | SIGNOFF PASS in three modes at SS and FF | **SIGNOFF PASS**: 29 checks pass; not applicable: frozen, antenna, rebuilt, levels, faults | run 17, sign-off at e656723 and, with --release, at 2dc1d14 |
 
 ## Documents
 
@@ -177,30 +185,32 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| ck_core insertion and skew | 362.6 ps (358.9 at low rate) and 97.2 ps in run 16 against 350 and 80; the latest registers are the far registers that the tree stage groups under a buffer of their own, which cured the clock-pin slew (run 14: 82.7 ps on four pins; run 16: 53.4 ps) and adds that buffer to their leaf's wire; the earliest (265.3 ps) are channel 0's window entry 29 line registers. Attempts: runs 11 (358.2 ps, 76.2 ps, the best), 12, 14 and 16 (signoff/pending). Routing the tree on M6 and M7 alone, whose resistance what-if gave 332.8 ps and 80.4 ps, did not converge in global route (run 15, runs/15_clock_layers.rst) |
-| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 16: 0.524 ns at the switch output and 0.501 ns at the latest ungated flip-flop at SS, 0.528 and 0.525 ns at FF; run 14: 0.501 and 0.522 ns); no attempt at the clock path's rise and fall balance has been made |
+| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 17: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF; run 16: 0.524 and 0.501 ns at SS). Every cell of the path delays a falling edge 2 to 5 ps more than a rising one at SS, and the sum spreads over the registers by 9 to 14 ps at each corner, so no single correction at the root meets the bench's 2.3 ps at every register. Attempts: the BUFx16f tree (run 17, +5 ps at the far flip-flop at SS), a NAND2 form of the switch (a what-if on run 16, 1.5 ps, not built); a tree of matched inverter pairs was not tried (runs/17_balanced_tree.rst) |
 | tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13 and on run 14's during run 15, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 after the first report of worst slack, +164.36 ps). `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
 | ECO patch route | a patch route of 64 changed nets on run 11's database covered the whole die in its first pass and left 662 faults (runs/12_closure.rst), so the ECO stage makes route-free changes only |
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
 | bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped at low rate or in self-refresh is not covered; CI runs one seed |
-| hold margin at FF | +2.03 ps in every mode at FF in run 16 (run 14: +5.84), met but thin: the ECO stage stops at a 2 ps hold target, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing'), so the parent should time the block's boundary flat (doc/integration.rst) |
-| ck_core port skew | 42.9 ps at SS in run 16 against 53.3 (run 14: 28.8): the farthest port register, u_channel0.u_line_ingress.line_write_data[2], sits behind a far-register buffer of the tree |
+| hold margin at FF | +5.67 ps in every mode at FF in run 17 (run 16: +2.03): the ECO stage stops at a 2 ps hold target, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing'), so the parent should time the block's boundary flat (doc/integration.rst) |
+| ck_core port skew | 38.1 ps at SS in run 17 against 53.3 (run 16: 42.9, run 14: 28.8): the farthest port register, u_channel0.u_line_ingress.line_write_data[2], sits behind a far-register buffer of the tree |
 | view models | the Liberty views carry no OCV and no earliest clock-to-output, so hold on block outputs must be timed flat (doc/integration.rst) |
 
 ## Releases
 
 | version | commit | run | verdict | open |
 |---|---|---|---|---|
+| 1.2 (tag v1.2) | 2dc1d14 | run 17: `make route THREADS=14` at 0d2b0a2 (synthesis to scan stitching taken by content from run 16; the tree stage and both routes redone), `make signoff THREADS=14` at 124e439 on that build (the ECO stage and all after it redone), then `signoff run` at e656723 (record renewed) and `signoff run --release` at 2dc1d14 (clock_insertion pending row removed) on the same build | **SIGNOFF PASS**, 29 checks | own check: the rate switch with routed delays (short full-rate low phases) |
 | 1.1 (tag v1.1) | a27b072 | run 16: `make signoff THREADS=14` at d5e8f55 (synthesis to scan stitching taken by content from run 13; the tree stage and all after it redone), then `signoff run` at a27b072 on the same build with the stale clocks row removed from the pending list | **SIGNOFF PASS**, 29 checks | own checks: ck_core insertion 362.6 ps and skew 97.2 ps against 350 and 80, the rate switch with routed delays (short full-rate low phases) |
 | 1.0 (tag v1.0) | 9f5f082 | run 14: `make signoff THREADS=14` at 9f5f082 on the build of run 13, a `make signoff` from a clean checkout of a0a3ee9 with an empty build folder; stages whose inputs were unchanged (synthesis to detailed route) were taken from run 13, the ECO stage and all after it were redone | SIGNOFF OPEN, not signed off: 28 checks pass, clocks open | clocks (four clock pins at 82.7 ps against 60); own checks: ck_core insertion 360.6 ps and skew 94.7 ps against 350 and 80, the rate switch with routed delays (short full-rate low phases) |
 
-Release 1.1 is **signed off** (SIGNOFF PASS). It is handed over with its
-views (`make handoff`), the records in runs/16_far_groups.rst and the pending
-rows of the project's own checks in signoff/pending, each with its best figure
-and cause; those rows are not part of the sign-off. `signoff run --release` on the
-same build at a27b072 also ended SIGNOFF PASS, 29 checks, with every figure
-equal to the plain run's. The tag points at the commit whose sign-off passed; the records
-that describe it came after. Release 1.0 was not signed off (SIGNOFF OPEN, four
-clock pins).
+Release 1.2 is **signed off** (SIGNOFF PASS). It is handed over with its
+views (`make handoff`), the records in runs/17_balanced_tree.rst and the one
+pending row of the project's own checks in signoff/pending (the rate switch
+with routed delays), with its best figure and cause; that row is not part of
+the sign-off. The plain `signoff run` at e656723 and `signoff run --release`
+at 2dc1d14 ran on the same build. Local `make ci THREADS=4` on a clean
+worktree of e656723: 7 passed, 0 failed. Each tag points at the commit whose
+sign-off passed; the records that describe it came after. Release 1.1 (run
+16) was signed off with ck_core insertion and skew missed; release 1.0 was not
+signed off (SIGNOFF OPEN, four clock pins).
