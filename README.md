@@ -186,7 +186,7 @@ own targets that are missed or not yet measured on the routed design.
 | item | state |
 |---|---|
 | rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 17: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF; run 16: 0.524 and 0.501 ns at SS). Every cell of the path delays a falling edge 2 to 5 ps more than a rising one at SS, and the sum spreads over the registers by 9 to 14 ps at each corner, so no single correction at the root meets the bench's 2.3 ps at every register. Attempts: the BUFx16f tree (run 17, +5 ps at the far flip-flop at SS), a NAND2 form of the switch (a what-if on run 16, 1.5 ps, not built); a tree of matched inverter pairs was not tried (runs/17_balanced_tree.rst) |
-| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13 and on run 14's during run 15, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 after the first report of worst slack, +164.36 ps). `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
+| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13, on run 14's during run 15 and on run 17's after run 17, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 in RepairSetup::setupMoveSequence after the first report of worst slack, +156.31 ps on run 17's database). `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
 | ECO patch route | a patch route of 64 changed nets on run 11's database covered the whole die in its first pass and left 662 faults (runs/12_closure.rst), so the ECO stage makes route-free changes only |
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
