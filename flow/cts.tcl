@@ -42,9 +42,9 @@ foreach inst [$block getInsts] {
 # so they are set to SLVT and full strength here.
 set db [ord::get_db]
 foreach {name master} {
-  u_clock_switch.u_gate_hi NAND2x2_ASAP7_75t_SL
-  u_clock_switch.u_gate_lo NAND2x2_ASAP7_75t_SL
-  u_clock_switch.u_or NAND2x2_ASAP7_75t_SL
+  u_clock_switch.u_gate_hi AND2x6_ASAP7_75t_SL
+  u_clock_switch.u_gate_lo AND2x6_ASAP7_75t_SL
+  u_clock_switch.u_or OR2x6_ASAP7_75t_SL
   u_clock_switch.u_test_mux.u_mux AO22x2_ASAP7_75t_SL
   u_hclk_test_mux.u_mux AO22x2_ASAP7_75t_SL
 } {

@@ -23,8 +23,8 @@ module clock_switch (
   logic arm_hi_n;
   logic enable_hi;
   logic enable_lo;
-  logic gated_hi_n;
-  logic gated_lo_n;
+  logic gated_hi;
+  logic gated_lo;
   logic switched_clock;
 
   // core and system resets, taken on the ck_hi side alone
@@ -99,24 +99,22 @@ module clock_switch (
     .QN(enable_lo)
   );
 
-  // gating and merge as two levels of NAND2, the same function as AND2 into OR2. Every non-inverting cell
-  // delays a falling clock edge more than a rising one; the inverting pair mostly cancels that, so ck_core
-  // keeps its duty cycle.
-  NAND2x2_ASAP7_75t_R u_gate_hi (
+  // gating and merge
+  AND2x2_ASAP7_75t_R u_gate_hi (
     .A(ck_hi),
     .B(enable_hi),
-    .Y(gated_hi_n)
+    .Y(gated_hi)
   );
 
-  NAND2x2_ASAP7_75t_R u_gate_lo (
+  AND2x2_ASAP7_75t_R u_gate_lo (
     .A(ck_lo),
     .B(enable_lo),
-    .Y(gated_lo_n)
+    .Y(gated_lo)
   );
 
-  NAND2x2_ASAP7_75t_R u_or (
-    .A(gated_hi_n),
-    .B(gated_lo_n),
+  OR2x2_ASAP7_75t_R u_or (
+    .A(gated_hi),
+    .B(gated_lo),
     .Y(switched_clock)
   );
 

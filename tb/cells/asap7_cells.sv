@@ -29,13 +29,23 @@ module DFFLQNx1_ASAP7_75t_R (
 
 endmodule
 
-module NAND2x2_ASAP7_75t_R (
+module AND2x2_ASAP7_75t_R (
   input  logic A,
   input  logic B,
   output logic Y
 );
 
-  assign Y = ~(A & B);
+  assign Y = A & B;
+
+endmodule
+
+module OR2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
 
 endmodule
 
