@@ -68,6 +68,16 @@ At low rate the BUFx16f what-if read 344.2 ps and 99.2 ps (run 16: 358.9 and
 97.2). The BUFx16f tree was built; the NAND2 switch was not, since it gains
 1.5 ps of difference and costs 2.5 ps of insertion.
 
+Correction, found after run 17: the NAND2 row above is wrong. The script
+swapped cells in the timer after reading the constraints, and the timer kept
+ck_core's source latency at u_clock_switch.u_or/Y, where ck_core is generated,
+so a swap of the switch's own cells showed only its effect on the slew into
+the test mux. The BUFx16f row, whose cells all lie below that pin, stands: a
+swap below it reads the same in the timer as in a fresh run (AO22x1 at the test
+mux, 357.7 against 357.6 ps). scripts/clock_whatif.tcl now swaps in the
+database before the constraints are read, and runs/19_nand_switch.rst gives the
+NAND2 form's figures on run 17's wires.
+
 Skew step of the ECO stage
 --------------------------
 

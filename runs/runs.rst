@@ -191,3 +191,13 @@ reached, and overflow is the global router's.
      - router 0 after its ninth pass (1 h 20 min); sign-off routing, DRC and LVS pass
      - 60,282 synthesized, 66,861 placed
      - 22,444
+   * - 19 NAND2 clock switch
+     - 3f56bfa, clean checkout and empty build folder; reverted at d1e2c2e
+     - tree stage, stopped in global route: insertion 356.3 ps at SS on placement wires against 350 (runs/19_nand_switch.rst)
+     - +6.71 after the tree (placement wires); +8.62 at global route before repair
+     - not reported
+     - +9.61 after the tree; -1.62 at global route before repair
+     - not reached
+     - not routed
+     - 60,292 synthesized
+     - 22,444

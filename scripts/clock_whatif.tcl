@@ -3,7 +3,8 @@
 # rise-to-fall difference over the ungated registers, at the switch output (u_clock_switch.u_or/Y) and at the
 # test mux output, and the worst clock-pin slew, with or without a cell swap (no placement or routing change,
 # the wires as extracted).
-#   WHATIF_DB, WHATIF_SPEF: database and SPEF; WHATIF_CORNER: SS, TT or FF; WHATIF_MODE: full_rate or low_rate
+#   WHATIF_DB, WHATIF_SPEF: database and SPEF, or placement for the flow's wire estimate
+#   WHATIF_CORNER: SS, TT or FF; WHATIF_MODE: full_rate or low_rate
 #   WHATIF_SWAP: none, tree (each BUFx24 on a clock net to BUFx16f), nand (the switch's AND2, AND2 and OR2 to
 #   NAND2x2, which is the same function as a group), or list (WHATIF_CELLS: instance and master pairs)
 #   WHATIF_TRACE (optional): a register clock pin whose clock path is listed pin by pin with both edges
@@ -56,9 +57,15 @@ foreach {name master} $swaps {
   }
   $inst swapMaster $target
 }
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(WHATIF_SPEF)] 1]
-read_spef $::env(WHATIF_SPEF)
-sta::set_path_divider /
+# placement: the flow's wire figures on the placed database, as the tree stage sees it
+if {$::env(WHATIF_SPEF) eq "placement"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  source flow/wire_rc.tcl
+} else {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(WHATIF_SPEF)] 1]
+  read_spef $::env(WHATIF_SPEF)
+  sta::set_path_divider /
+}
 rename set_driving_cell board_driving_cell
 proc set_driving_cell {args} {
   set ports {}
@@ -151,6 +158,9 @@ proc trace {name} {
   foreach row [lreverse $rows] { puts $row }
 }
 
+if {$::env(WHATIF_SPEF) eq "placement"} {
+  estimate_parasitics -placement
+}
 puts "$::env(WHATIF_DB), $corner, $mode, swap $swap ([expr {[llength $swaps] / 2}] cells)"
 if {[info exists ::env(WHATIF_TRACE)]} {
   trace $::env(WHATIF_TRACE)
