@@ -191,6 +191,16 @@ reached, and overflow is the global router's.
      - router 0 after its ninth pass (1 h 20 min); sign-off routing, DRC and LVS pass
      - 60,282 synthesized, 66,861 placed
      - 22,444
+   * - 18 release 1.2 from a clean checkout
+     - 35c3fcb, clean checkout and empty build folder, stopped in global route and started again at d1e2c2e (same flow inputs)
+     - make signoff: GDS, views, whole sign-off and own checks; DEF and netlists byte for byte run 17's (runs/18_clean_checkout.rst)
+     - +30.81 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - +5.67 at FF, every mode met
+     - 0 (global route)
+     - router 0 after its ninth pass (1 h 16 min); sign-off routing, DRC and LVS pass
+     - 60,282 synthesized, 66,861 placed
+     - 22,444
    * - 19 NAND2 clock switch
      - 3f56bfa, clean checkout and empty build folder; reverted at d1e2c2e
      - tree stage, stopped in global route: insertion 356.3 ps at SS on placement wires against 350 (runs/19_nand_switch.rst)

@@ -17,20 +17,19 @@ SRAMs in blue, each channel's window, selector, ingress and command encoder,
 the AHB block and the clock switch in colour (scripts/pictures.tcl; the
 congestion map and the clock tree are beside it in runs/).
 
-Sign-off passes, but the design is **not signed off**. Release 1.2 (see
-Releases) is run 17, whose sign-off ends SIGNOFF PASS with 29 checks passing
-(`signoff run --release` at 2dc1d14 on the build that `make route` made at
-0d2b0a2 and `make signoff` at 124e439; synthesis to scan stitching were taken
-by content from run 16's build, whose own came from run 13, a `make signoff`
-from a clean checkout of a0a3ee9). Setup and hold are met in full_rate,
-low_rate and scan_shift at SS, TT and FF, every clock pin is within 60 ps of
-slew, the IR drop is 1.51%, and ck_core insertion (343.2 ps) and skew
-(76.0 ps) meet 350 and 80 in both functional modes. The statement of work
-counts a design as signed off when one `make signoff` from a clean checkout
-gives SIGNOFF PASS and the project's own checks pass, and accepts the work
-when the switch simulation passes. One own check misses: in the rate switch
-with routed delays every full-rate low phase of ck_core is shorter than
-533 ps (see Open items).
+Sign-off passes, but the design is **not signed off**. Run 18 is `make
+signoff THREADS=14` from a clean checkout with an empty build folder: it
+rebuilt release 1.2's design with a routed DEF and final netlist byte for
+byte the same as run 17's, and its sign-off ended SIGNOFF PASS with 29 checks
+passing and every figure equal to run 17's. Setup and hold are met in
+full_rate, low_rate and scan_shift at SS, TT and FF, every clock pin is
+within 60 ps of slew, the IR drop is 1.51%, and ck_core insertion (343.2 ps)
+and skew (76.0 ps) meet 350 and 80 in both functional modes. The statement
+of work counts a design as signed off when one `make signoff` from a clean
+checkout gives SIGNOFF PASS and the project's own checks pass, and accepts
+the work when the switch simulation passes. One own check misses: in the
+rate switch with routed delays every full-rate low phase of ck_core is
+shorter than 533 ps (see Open items).
 
 ## Status
 
@@ -40,8 +39,8 @@ routed to GDS, the whole sign-off in every mode at SS and FF).
 Open: the rate switch with routed delays (short full-rate low phases from
 the clock path's duty-cycle distortion), the one own check of the closure
 milestone that still misses, so the design is not signed off. The sign-off
-command passes (run 17, release 1.2; run 16, release 1.1); release 1.0
-(run 14) ended SIGNOFF OPEN.
+command passes (run 18 from a clean checkout, run 17 as release 1.2, run 16
+as release 1.1); release 1.0 (run 14) ended SIGNOFF OPEN.
 
 Landed for closure, each with its record in runs/:
 
@@ -89,7 +88,9 @@ Landed for closure, each with its record in runs/:
 
 Figures come from run 17 (runs/17_balanced_tree.rst; flow of 0d2b0a2 to
 detailed route and of 124e439 from the ECO stage, sign-off again at e656723
-and 2dc1d14) unless the table names another run.
+and 2dc1d14) unless the table names another run. Run 18
+(runs/18_clean_checkout.rst) rebuilt the same design from a clean checkout
+and gave the same figures.
 
 ## RTL freeze
 
@@ -189,7 +190,7 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 17: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF; run 16: 0.524 and 0.501 ns at SS). Every cell of the path delays a falling edge 2 to 5 ps more than a rising one at SS, and the sum spreads over the registers by 9 to 14 ps at each corner, so no single correction at the root meets the bench's 2.3 ps at every register. Attempts: the BUFx16f tree (run 17, +5 ps at the far flip-flop at SS), a NAND2 form of the switch (a what-if on run 16, 1.5 ps, not built); a tree of matched inverter pairs was not tried (runs/17_balanced_tree.rst) |
+| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 17: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF). Every non-inverting cell of the path delays a falling edge 2 to 5 ps more than a rising one at SS, and the sum spreads over the registers by about 10 ps at SS and 9 ps at FF, so no correction at the root meets the bench's 2.3 ps at the switch output and every register. Three attempts missed: the BUFx16f tree (run 17, +5 ps at the far flip-flop at SS), the switch as two levels of NAND2 timed on run 17's wires (the error turns to the high phases: -9.8 ps at the switch output, -1.9 to +8.1 ps over the registers), and that switch built (run 19, stopped after its tree stage read 356.3 ps of insertion from a different placement). A tree of matched inverting stages was not tried (runs/17_balanced_tree.rst, runs/19_nand_switch.rst) |
 | tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13, on run 14's during run 15 and on run 17's after run 17 and again while run 18 ran, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 in RepairSetup::setupMoveSequence after the first report of worst slack, +156.31 ps on run 17's database). An upstream change to the setup-repair move generators (OpenROAD pull request 11215, a stale endpoint path dereferenced after an earlier move commits) may be the same fault; it is not in the installed build and was not tried. `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
 | ECO patch route | a patch route of 64 changed nets on run 11's database covered the whole die in its first pass and left 662 faults (runs/12_closure.rst), so the ECO stage makes route-free changes only |
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
