@@ -17,8 +17,9 @@ SRAMs in blue, each channel's window, selector, ingress and command encoder,
 the AHB block and the clock switch in colour (scripts/pictures.tcl; the
 congestion map and the clock tree are beside it in runs/).
 
-Sign-off passes, but the design is **not signed off**. Run 18 is `make
-signoff THREADS=14` from a clean checkout with an empty build folder: it
+Sign-off passes, but the design is **not signed off**. Run 18 (release 1.3)
+is `make signoff THREADS=14` from a clean checkout with an empty build folder,
+stopped once in global route and started again in the same checkout: it
 rebuilt release 1.2's design with a routed DEF and final netlist byte for
 byte the same as run 17's, and its sign-off ended SIGNOFF PASS with 29 checks
 passing and every figure equal to run 17's. Setup and hold are met in
@@ -205,13 +206,20 @@ own targets that are missed or not yet measured on the routed design.
 
 | version | commit | run | verdict | open |
 |---|---|---|---|---|
+| 1.3 (tag v1.3) | cd9c02f | run 18: `make signoff THREADS=14` from a clean checkout with an empty build folder (started at 35c3fcb, stopped in global route and started again at d1e2c2e with the same flow inputs), then `signoff run --release` at cd9c02f on the same build; DEF and netlists byte for byte release 1.2's | **SIGNOFF PASS**, 29 checks | own check: the rate switch with routed delays (short full-rate low phases) |
 | 1.2 (tag v1.2) | 2dc1d14 | run 17: `make route THREADS=14` at 0d2b0a2 (synthesis to scan stitching taken by content from run 16; the tree stage and both routes redone), `make signoff THREADS=14` at 124e439 on that build (the ECO stage and all after it redone), then `signoff run` at e656723 (record renewed) and `signoff run --release` at 2dc1d14 (clock_insertion pending row removed) on the same build | **SIGNOFF PASS**, 29 checks | own check: the rate switch with routed delays (short full-rate low phases) |
 | 1.1 (tag v1.1) | a27b072 | run 16: `make signoff THREADS=14` at d5e8f55 (synthesis to scan stitching taken by content from run 13; the tree stage and all after it redone), then `signoff run` at a27b072 on the same build with the stale clocks row removed from the pending list | **SIGNOFF PASS**, 29 checks | own checks: ck_core insertion 362.6 ps and skew 97.2 ps against 350 and 80, the rate switch with routed delays (short full-rate low phases) |
 | 1.0 (tag v1.0) | 9f5f082 | run 14: `make signoff THREADS=14` at 9f5f082 on the build of run 13, a `make signoff` from a clean checkout of a0a3ee9 with an empty build folder; stages whose inputs were unchanged (synthesis to detailed route) were taken from run 13, the ECO stage and all after it were redone | SIGNOFF OPEN, not signed off: 28 checks pass, clocks open | clocks (four clock pins at 82.7 ps against 60); own checks: ck_core insertion 360.6 ps and skew 94.7 ps against 350 and 80, the rate switch with routed delays (short full-rate low phases) |
 
-Release 1.2 passes sign-off (SIGNOFF PASS) and is not signed off, since
-the rate switch with routed delays misses. It is handed over with its
-views (`make handoff`), the records in runs/17_balanced_tree.rst and the one
+Release 1.3 is release 1.2's design rebuilt by `make signoff` from a clean
+checkout (run 18, stopped once in global route and started again in the same
+checkout). It passes sign-off (SIGNOFF PASS) and is not signed
+off, since the rate switch with routed delays misses; `make ci THREADS=4` on a
+clean worktree of cd9c02f: 7 passed, 0 failed. Release 1.2 passes sign-off
+(SIGNOFF PASS) and is not signed off, since the rate switch with routed delays
+misses. Each is handed over with its
+views (`make handoff`), the records in runs/ (17_balanced_tree.rst,
+18_clean_checkout.rst) and the one
 pending row of the project's own checks in signoff/pending (the rate switch
 with routed delays), with its best figure and cause; that row is not part of
 the sign-off command's checks. The plain `signoff run` at e656723 and `signoff run --release`
