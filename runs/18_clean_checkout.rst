@@ -56,6 +56,11 @@ report equals run 17's release run: setup +30.81 ps at SS in full_rate, hold
 +5.67 ps at FF in every mode, clock-pin slew 49.9 ps, port skew 38.1 ps,
 power 99.39 mW (estimate), 66,861 placed cells, 699,285 um of wire.
 
+`signoff run signoff/pinyon_sched.toml --release` at cd9c02f on the same
+build, no stage redone: SIGNOFF PASS, 29 checks, the same figures (release
+1.3, tag v1.3). Local `make ci THREADS=4` on a clean worktree of cd9c02f: 7
+passed, 0 failed.
+
 Own checks
 ----------
 
