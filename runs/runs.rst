@@ -211,3 +211,13 @@ reached, and overflow is the global router's.
      - not routed
      - 60,292 synthesized
      - 22,444
+   * - 20 inverter-pair tree (what-ifs)
+     - scripts of this record's commit on run 18's ECO database and sign-off SPEF; no build
+     - what-ifs at SS and FF: buffers to BUFx12f, four forms of inverter pairs (runs/20_inverter_tree.rst)
+     - not timed (clock what-ifs only)
+     - not timed
+     - not timed
+     - not built
+     - not routed
+     - 66,861 placed (run 18) and 1,000 pairs
+     - 22,444
