@@ -1,5 +1,3 @@
-# Lists every buffer that drives a clock net in a database, one instance a line, for scripts/spef_pair.py.
-#   BUFFERS_DB: the database; BUFFERS_OUT: the list
 read_db $::env(BUFFERS_DB)
 set out [open $::env(BUFFERS_OUT) w]
 set count 0

@@ -1,13 +1,4 @@
-"""How the rise-to-fall difference of ck_core spreads over the registers, from scripts/clock_whatif.tcl's dumps.
-
-    python3 scripts/dcd_spread.py SLOW_DUMP FAST_DUMP
-
-For each corner: the registers per kind of clock path from the test mux (B buffer, G clock gate, I inverter),
-with the least, mean and largest difference; the spread among the registers of one driver; and, over both
-corners, the correlation of each register's difference and the least spread left at the fast corner once each
-register's slow difference is taken away by one kind of correction whose fast figure is a fixed share of its
-slow one (shares 0 to 1.5 in steps of 0.05).
-"""
+"""usage: python3 scripts/dcd_spread.py SLOW_DUMP FAST_DUMP"""
 import collections
 import statistics
 import sys

@@ -1,13 +1,4 @@
-"""Rewrite an extracted SPEF for scripts/clock_whatif.tcl's pair mode.
-
-Each listed buffer becomes two inverters in the what-if: the buffer's instance keeps its output pin on the
-extracted net, and a new instance NAME_first takes its input pin. This gives NAME_first:A the place of NAME:A on
-the input net, adds NAME_first to the name map, and writes a comment that the what-if looks for.
-
-    python3 scripts/spef_pair.py IN.spef OUT.spef BUFFERS.txt
-
-BUFFERS.txt: one instance name a line, as the database spells it (escapes are dropped for the match).
-"""
+"""usage: python3 scripts/spef_pair.py IN.spef OUT.spef BUFFERS.txt"""
 import re
 import sys
 
@@ -56,7 +47,7 @@ def main():
         if new != line:
             lines[position] = new
             changed += 1
-    # the first line after the header's comment block carries the marker
+    # clock_whatif.tcl refuses a pair what-if on an SPEF without this line
     lines.insert(1, f"// spef_pair.py: input pins of {len(index)} buffers moved to NAME_first ({changed} lines)")
     with open(target, "w") as handle:
         handle.write("\n".join(lines))
