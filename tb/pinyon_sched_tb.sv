@@ -1243,6 +1243,96 @@ module pinyon_sched_tb;
     wait_served(24, 4000);
     case_end();
 
+    // core reset at low rate with hclk stopped
+    wait_cycles(100);
+    case_begin("core reset at low rate with hclk stopped");
+    if (u_checker0.outstanding() + u_checker1.outstanding() == 0) begin
+      fail("no request in flight at the core reset");
+    end
+    wait_hclk(1);
+    hclk_stop = 1;
+    fork
+      kept_state_reset(32'h1, CORE_RESET_NS);
+      begin
+        int startup_terms[4];
+        int startup_wait;
+        int restart;
+        int first_command[2];
+        bit offered;
+        bit reported;
+
+        // The load after a core reset needs hclk, so no port may be ready and no command may leave
+        // until hclk runs again (Interface, Resets).
+        @(posedge core_rst_n);
+        offered = 0;
+        reported = 0;
+        for (int i = 0; i < 100; i++) begin
+          @(negedge sample_clk);
+          #0.001;
+          offered |= req_valid[0] || req_valid[1] || wd_valid[0] || wd_valid[1];
+          if (reported) begin
+            continue;
+          end
+          if (req0_ready || wd0_ready || req1_ready || wd1_ready) begin
+            fail($sformatf("hclk stopped: req0_ready %b wd0_ready %b req1_ready %b wd1_ready %b, %0d cycles after reset",
+                           req0_ready, wd0_ready, req1_ready, wd1_ready, i));
+            reported = 1;
+          end
+          if (phy0_row_cmd != ROW_NOP || phy0_col_cmd != COL_NOP || phy0_wdata_valid
+              || phy1_row_cmd != ROW_NOP || phy1_col_cmd != COL_NOP || phy1_wdata_valid) begin
+            fail($sformatf({"hclk stopped: %0s and column command %0d on channel 0, %0s and %0d on channel 1, ",
+                            "write data valid %b and %b, before any load"}, row_name(phy0_row_cmd), phy0_col_cmd,
+                           row_name(phy1_row_cmd), phy1_col_cmd, phy0_wdata_valid, phy1_wdata_valid));
+            reported = 1;
+          end
+          if (phy_rate_lo !== 1'b1 || slice_rate_lo !== 1'b1) begin
+            fail($sformatf("hclk stopped: phy_rate_lo %b slice_rate_lo %b after a core reset at low rate", phy_rate_lo,
+                           slice_rate_lo));
+            reported = 1;
+          end
+        end
+        if (!offered) begin
+          fail("stimulus: no sender offered a transfer while hclk was stopped");
+        end
+
+        // startup wait counted from the load
+        hclk_stop = 0;
+        restart = cycle;
+        startup_terms = '{int'(file_set[1].t_xs), int'(file_set[1].t_ras), int'(file_set[1].t_wr),
+                          int'(file_set[1].t_rfcpb)};
+        startup_wait = 0;
+        foreach (startup_terms[i]) begin
+          if (startup_terms[i] > startup_wait) begin
+            startup_wait = startup_terms[i];
+          end
+        end
+        first_command = '{NEVER, NEVER};
+        for (int i = 0; i < 2000 && (first_command[0] == NEVER || first_command[1] == NEVER); i++) begin
+          @(negedge sample_clk);
+          #0.001;
+          if (first_command[0] == NEVER && (phy0_row_cmd != ROW_NOP || phy0_col_cmd != COL_NOP)) begin
+            first_command[0] = cycle;
+          end
+          if (first_command[1] == NEVER && (phy1_row_cmd != ROW_NOP || phy1_col_cmd != COL_NOP)) begin
+            first_command[1] = cycle;
+          end
+        end
+        for (int c = 0; c < 2; c++) begin
+          if (first_command[c] == NEVER) begin
+            fail($sformatf("channel %0d issued no command in 2000 cycles after hclk started again", c));
+          end else if (first_command[c] - restart < startup_wait) begin
+            fail($sformatf("channel %0d issued its first command %0d cycles after hclk started again, startup wait %0d",
+                           c, first_command[c] - restart, startup_wait));
+          end
+        end
+      end
+    join
+    if (reset_rate_lo !== 1'b1 || reset_self_refresh[0] || reset_self_refresh[1]) begin
+      fail("stimulus: the core reset did not find both DRAMs active at low rate");
+    end
+    wait_served(24, 4000);
+    case_end();
+
     // back to full rate for the rest
     rate_sequence(0, file_set[0], 0);
     wait_cycles(200);
