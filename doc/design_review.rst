@@ -49,7 +49,7 @@ otherwise. Bench runs are named by their +test argument.
      - A core reset alone at low rate leaves an after-state that cannot be specified.
      - medium
      - The specification states it: full rate, ports not ready until the set is loaded, PREA first, actual rate in STATUS.
-     - bench resets (core reset alone, hclk running and stopped)
+     - bench resets (core reset alone, hclk running and stopped at full rate, hclk stopped at low rate)
    * - DR-8
      - With only one PHY clock defined per mode, the other side of the clock switch is unclocked and CI fails at placement.
      - medium

@@ -197,7 +197,7 @@ own targets that are missed or not yet measured on the routed design.
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
-| bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped at low rate or in self-refresh is not covered; CI runs one seed |
+| bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped is covered at full rate (ready only, after 400 cycles) and at low rate (every cycle: no ready, no command, the rate kept; the first command no earlier than the startup wait after hclk runs again), and not in self-refresh, where a rate sequence, which needs hclk, is under way; CI runs one seed |
 | hold margin at FF | +5.67 ps in every mode at FF in run 17 (run 16: +2.03): the ECO stage stops at a 2 ps hold target, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing'), so the parent should time the block's boundary flat (doc/integration.rst) |
 | ck_core port skew | 38.1 ps at SS in run 17 against 53.3 (run 16: 42.9, run 14: 28.8): the farthest port register, u_channel0.u_line_ingress.line_write_data[2], sits behind a far-register buffer of the tree |
 | view models | the Liberty views carry no OCV and no earliest clock-to-output, so hold on block outputs must be timed flat (doc/integration.rst) |
