@@ -221,3 +221,13 @@ reached, and overflow is the global router's.
      - not routed
      - 66,861 placed (run 18) and 1,000 pairs
      - 22,444
+   * - 21 release 1.3 by one make signoff
+     - 2857f84, clean checkout and empty build folder, one uninterrupted invocation
+     - make signoff: GDS, views, whole sign-off and own checks; DEF and netlists byte for byte runs 17 and 18's (runs/21_one_invocation.rst)
+     - +30.81 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - +5.67 at FF, every mode met
+     - 0 (global route)
+     - router 0 after its ninth pass (1 h 24 min); sign-off routing, DRC and LVS pass
+     - 60,282 synthesized, 66,861 placed
+     - 22,444

@@ -17,31 +17,34 @@ SRAMs in blue, each channel's window, selector, ingress and command encoder,
 the AHB block and the clock switch in colour (scripts/pictures.tcl; the
 congestion map and the clock tree are beside it in runs/).
 
-Sign-off passes, but the design is **not signed off**. Run 18 (release 1.3)
-is `make signoff THREADS=14` from a clean checkout with an empty build folder,
-stopped once in global route and started again in the same checkout: it
-rebuilt release 1.2's design with a routed DEF and final netlist byte for
-byte the same as run 17's, and its sign-off ended SIGNOFF PASS with 29 checks
-passing and every figure equal to run 17's. Setup and hold are met in
-full_rate, low_rate and scan_shift at SS, TT and FF, every clock pin is
-within 60 ps of slew, the IR drop is 1.51%, and ck_core insertion (343.2 ps)
-and skew (76.0 ps) meet 350 and 80 in both functional modes. The statement
-of work counts a design as signed off when one `make signoff` from a clean
-checkout gives SIGNOFF PASS and the project's own checks pass, and accepts
-the work when the switch simulation passes. One own check misses: in the
-rate switch with routed delays every full-rate low phase of ck_core is
-shorter than 533 ps (see Open items).
+Sign-off passes, but the design is **not signed off**. Run 21 is one
+uninterrupted `make signoff THREADS=14` from a clean checkout of 2857f84 with
+an empty build folder: it rebuilt release 1.3's design with a routed DEF and
+final netlist byte for byte the same as runs 17 and 18, and its sign-off ended
+SIGNOFF PASS with 29 checks passing and every figure equal to theirs. Setup
+and hold are met in full_rate, low_rate and scan_shift at SS, TT and FF, every
+clock pin is within 60 ps of slew, the IR drop is 1.51%, and ck_core insertion
+(343.2 ps) and skew (76.0 ps) meet 350 and 80 in both functional modes. The
+statement of work counts a design as signed off when one `make signoff` from a
+clean checkout gives SIGNOFF PASS and the project's own checks pass, and
+accepts the work when the switch simulation passes. One own check misses: in
+the rate switch with routed delays every full-rate low phase of ck_core is
+shorter than 533 ps, and three different attempts have not met it (see Open
+items).
 
 ## Status
 
-Closed: the trial netlist, and the first full pass (run 09: the frozen RTL
-routed to GDS, the whole sign-off in every mode at SS and FF).
+Closed: the trial netlist, the first full pass (run 09: the frozen RTL routed
+to GDS, the whole sign-off in every mode at SS and FF), and closure (run 21:
+SIGNOFF PASS in every mode at SS and FF from one `make signoff` of a clean
+checkout, the project's own checks passing but for one).
 
 Open: the rate switch with routed delays (short full-rate low phases from
-the clock path's duty-cycle distortion), the one own check of the closure
-milestone that still misses, so the design is not signed off. The sign-off
-command passes (run 18 from a clean checkout, run 17 as release 1.2, run 16
-as release 1.1); release 1.0 (run 14) ended SIGNOFF OPEN.
+the clock path's duty-cycle distortion), the one own check that misses, after
+three different attempts (runs 17, 19 and 20), so the design is not signed
+off. The sign-off command passes (run 21 and run 18 from a clean checkout,
+run 17 as release 1.2, run 16 as release 1.1); release 1.0 (run 14) ended
+SIGNOFF OPEN.
 
 Landed for closure, each with its record in runs/:
 
@@ -90,8 +93,9 @@ Landed for closure, each with its record in runs/:
 Figures come from run 17 (runs/17_balanced_tree.rst; flow of 0d2b0a2 to
 detailed route and of 124e439 from the ECO stage, sign-off again at e656723
 and 2dc1d14) unless the table names another run. Run 18
-(runs/18_clean_checkout.rst) rebuilt the same design from a clean checkout
-and gave the same figures.
+(runs/18_clean_checkout.rst) and run 21 (runs/21_one_invocation.rst, one
+uninterrupted `make signoff` of a clean checkout of 2857f84) rebuilt the same
+design and gave the same figures.
 
 ## RTL freeze
 
@@ -198,7 +202,7 @@ own targets that are missed or not yet measured on the routed design.
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
 | bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped is covered at full rate (ready only, after 400 cycles) and at low rate (every cycle: no ready, no command, the rate kept; the first command no earlier than the startup wait after hclk runs again), and not in self-refresh, where a rate sequence, which needs hclk, is under way; CI runs one seed |
-| hold margin at FF | +5.67 ps in every mode at FF in run 17 (run 16: +2.03): the ECO stage stops at a 2 ps hold target, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing'), so the parent should time the block's boundary flat (doc/integration.rst) |
+| hold margin at FF | +5.67 ps in every mode at FF in runs 17, 18 and 21 (run 16: +2.03): the ECO stage repairs only misses, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing'), so the parent should time the block's boundary flat (doc/integration.rst). A 10 ps hold margin for the ECO stage's threshold-voltage swaps, tried on run 18's database, reached only +5.99 ps, so more margin needs delay buffers and a patch route (runs/21_one_invocation.rst) |
 | ck_core port skew | 38.1 ps at SS in run 17 against 53.3 (run 16: 42.9, run 14: 28.8): the farthest port register, u_channel0.u_line_ingress.line_write_data[2], sits behind a far-register buffer of the tree |
 | view models | the Liberty views carry no OCV and no earliest clock-to-output, so hold on block outputs must be timed flat (doc/integration.rst) |
 
