@@ -43,7 +43,8 @@ pair forms replace the buffers ahead of the switch (on ck_hi and ck_lo) too.
 the earlier one's, less 533.3 ps; a positive figure shortens the low phase at
 that pin by as much. The bench allows 2.0 ps (0.5313 ns against 0.5333 ns), so
 the switch output and every register must read within -2.0 to +2.0 ps at both
-corners.
+corners. The records of runs 17 and 19 give 2.3 ps, from the bench's limit
+rounded to 0.531 ns; the conclusions there hold with 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -195,7 +195,7 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (run 17: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF). Every non-inverting cell of the path delays a falling edge 2 to 5 ps more than a rising one at SS, and the sum spreads over the registers by about 10 ps at SS and 9 ps at FF, so no correction at the root meets the bench's 2.3 ps at the switch output and every register. Three different attempts missed: the BUFx16f tree (run 17, +5 ps at the far flip-flop at SS); the switch as two levels of NAND2, timed on run 17's wires (the error turns to the high phases: -9.8 ps at the switch output, -1.9 to +8.1 ps over the registers) and built (run 19, stopped after its tree stage read 356.3 ps of insertion from a different placement); and the tree as inverter pairs, timed on run 18's wires (run 20: with each pair sized to its load, the registers without a clock gate come within 4.0 ps at SS and 4.2 ps at FF, but those behind the clock gates spread the whole to 7.3 ps at best against the bench's 4.0, and insertion rises to 372 to 412 ps against 350). Not tried: clock gates sized for the pairs, and a tree of fewer levels (runs/17_balanced_tree.rst, runs/19_nand_switch.rst, runs/20_inverter_tree.rst) |
+| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (runs 17, 18 and 21: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF). Every non-inverting cell of the path delays a falling edge 2 to 5 ps more than a rising one at SS, and the sum spreads over the registers by about 10 ps at SS and 9 ps at FF, so no correction at the root meets the bench's 2.0 ps (0.5313 ns against 0.5333 ns) at the switch output and every register. Three different attempts missed: the BUFx16f tree (run 17, +5 ps at the far flip-flop at SS); the switch as two levels of NAND2, timed on run 17's wires (the error turns to the high phases: -9.8 ps at the switch output, -1.9 to +8.1 ps over the registers) and built (run 19, stopped after its tree stage read 356.3 ps of insertion from a different placement); and the tree as inverter pairs, timed on run 18's wires (run 20: with each pair sized to its load, the registers without a clock gate come within 4.0 ps at SS and 4.2 ps at FF, but those behind the clock gates spread the whole to 7.3 ps at best against the bench's 4.0, and insertion rises to 372 to 412 ps against 350). Not tried: clock gates sized for the pairs, and a tree of fewer levels (runs/17_balanced_tree.rst, runs/19_nand_switch.rst, runs/20_inverter_tree.rst) |
 | tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13, on run 14's during run 15, on run 17's after run 17 and again while run 18 ran, and on run 18's with run 20, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 in RepairSetup::setupMoveSequence after the first report of worst slack, +156.31 ps on run 17's database). An upstream change to the setup-repair move generators (OpenROAD pull request 11215, a stale endpoint path dereferenced after an earlier move commits) may be the same fault; it is not in the installed build and was not tried. `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
 | ECO patch route | a patch route of 64 changed nets on run 11's database covered the whole die in its first pass and left 662 faults (runs/12_closure.rst), so the ECO stage makes route-free changes only |
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
