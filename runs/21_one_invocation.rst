@@ -85,7 +85,9 @@ and 1.351% (VSS), power 99.39 mW at TT (estimate), 66,861 placed cells.
 `signoff run signoff/pinyon_sched.toml` at 4d36fe4 on the same build, no stage
 redone, with the bench's new case of a core reset at low rate with hclk
 stopped: SIGNOFF PASS, 29 checks (bench 18 of 18), 04:26 to 04:44. Local
-`make ci THREADS=2` on a clean worktree of 02751df: 7 passed, 0 failed.
+`make ci THREADS=2` on a clean worktree of 02751df: 7 passed, 0 failed, and
+`make ci THREADS=8` with an empty HOME on a clean worktree of cc11ca9: 7
+passed, 0 failed.
 
 Own checks
 ----------
