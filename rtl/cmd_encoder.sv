@@ -204,7 +204,7 @@ module cmd_encoder #(
     end
   end
 
-  // write data register, gated while idle. reset opens the gate to clear it.
+  // write data register, gated while idle. reset opens the gate and clears it.
   clock_gate u_wdata_gate (
     .clk(clk),
     .enable(read_pending | phy_wdata_valid | rst),
@@ -213,7 +213,7 @@ module cmd_encoder #(
   );
 
   always_ff @(posedge wdata_clk) begin
-    phy_wdata <= read_pending ? line_read_data : 256'd0;
+    phy_wdata <= (read_pending && !rst) ? line_read_data : 256'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -99,8 +99,8 @@ module refresh_ctrl (
     end
   end
 
-  // a core reset can fall just after an SRX, ACT, WR or REFPB reached the pins, so the first PREA after
-  // the load waits the largest of tXS, tRAS, tWR and tRFCpb.
+  // a core reset can fall just after an SRX, ACT, RD, WR or REFPB reached the pins, so the first PREA after
+  // the load waits the largest of tXS, tRAS, tRTP, tWR and tRFCpb.
   always_ff @(posedge clk) begin
     if (rst) begin
       loaded <= 1'b0;
@@ -112,6 +112,7 @@ module refresh_ctrl (
   always_comb begin
     startup_wait = cfg.t_xs;
     if (cfg.t_ras > startup_wait) startup_wait = cfg.t_ras;
+    if (cfg.t_rtp > startup_wait) startup_wait = cfg.t_rtp;
     if (cfg.t_wr > startup_wait) startup_wait = cfg.t_wr;
     if (cfg.t_rfcpb > startup_wait) startup_wait = cfg.t_rfcpb;
   end

@@ -116,6 +116,7 @@ module selector #(
   logic close_any;
   logic miss_any;
   logic force_go;
+  logic force_wait;
   logic opportunistic_go;
   logic sre_go;
   logic take_force;
@@ -203,7 +204,7 @@ module selector #(
 
     assign has_hit[b] = |(member & valid & hit_soon);
     assign has_candidate[b] = |(member & act_base);
-    assign aged_close[b] = bank_open[b] & (|(member & aged_miss));
+    assign aged_close[b] = bank_open[b] & ~closing_q[b] & (|(member & aged_miss));
   end
 
   // aged misses with no older waiting hit in the channel
@@ -216,8 +217,10 @@ module selector #(
     .oldest()
   );
 
+  // the miss is an entry with no older entry in its bank and row whose hit flag is neither set nor being
+  // set (hit_soon covers hit and the release by a predecessor, act_pick_q the entry of last cycle's ACT)
   always_ff @(posedge clk) begin
-    aged_miss <= valid & ~hit & counted & aged & ~hit_ahead;
+    aged_miss <= valid & ~hit_soon & ~has_pred & ~act_pick_q & counted & aged & ~hit_ahead;
   end
 
   assign close_req_next = {16{entering}} | (refresh_force ? refresh_bank : 16'd0) | aged_close;
@@ -287,6 +290,8 @@ module selector #(
   assign close_any = |pre_close;
   assign miss_any = |pre_miss;
   assign force_go = refresh_allowed & refresh_force & (|(refresh_bank & ref_ok));
+  // a forced refresh whose bank is closed holds the ACT and PRE of other banks until its REFPB
+  assign force_wait = refresh_allowed & refresh_force & (|(refresh_bank & ~bank_open));
   assign opportunistic_go = scheduling & refresh_owed & (|(refresh_bank & ref_ok & ~has_candidate));
   assign sre_go = entering & (&ref_ok) & ~write_data_busy;
 
@@ -294,9 +299,9 @@ module selector #(
   assign fire_srx = want_srx;
   assign fire_sre = sre_go;
   assign take_force = force_go & ~sre_go;
-  assign take_close = close_any & ~sre_go & ~force_go;
-  assign take_act = act_any & ~force_go & ~close_any;
-  assign take_miss = miss_any & ~force_go & ~close_any & ~act_any;
+  assign take_close = close_any & ~sre_go & ~force_go & ~force_wait;
+  assign take_act = act_any & ~force_go & ~force_wait & ~close_any;
+  assign take_miss = miss_any & ~force_go & ~force_wait & ~close_any & ~act_any;
   assign take_opportunistic = opportunistic_go & ~force_go & ~close_any & ~act_any & ~miss_any;
 
   assign fire_act = take_act;
