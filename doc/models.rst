@@ -61,9 +61,11 @@ The pipeline follows the RTL cycle by cycle:
 - The hit flag of a new entry is forwarded from the registered row decision.
 - The aged-miss flags are registered, and close_req is registered from them,
   so an aged miss raises close_req two cycles after the cycle in which it is
-  seen. The aged miss is an entry that misses, is not a write without its
-  line, has waited miss_age cycles, and has no older row hit in the channel
-  that is not a write without its line.
+  seen, and not in the cycle after the bank's PRE. The aged miss is an entry
+  that misses, is not a write without its line, has no predecessor, is not
+  taking its hit flag (from a predecessor's column command or from last
+  cycle's ACT), has waited miss_age cycles, and has no older row hit in the
+  channel that is not a write without its line.
 - The reads and writes waiting include the column command of the last cycle,
   because their counters take it a cycle late.
 - A PRE follows its bank's ACT by at least 6 cycles, the floor that the RTL
@@ -99,7 +101,8 @@ which stands in for a neighbor that offers every line.
 
 The model leaves out refresh (the forced and opportunistic REFPB and the
 refresh close request), because with refresh the model ran past five
-minutes. It also leaves out bank groups, tRRD, tFAW, every timer value above
+minutes. The hold of ACT and PRE behind a forced REFPB is written in but is
+not reached. It also leaves out bank groups, tRRD, tFAW, every timer value above
 the shortest, ECC severity reads, the close request of the rate sequence,
 self-refresh, the ready accounting of the request port, and the queue SRAM
 and encoder stages. The window is 3 entries deep instead of WINDOW_DEPTH,
@@ -109,7 +112,7 @@ collide.
 Results
 -------
 
-The figures below are from one run of ``make model`` with rumur v2025.02.02
+The figures below are from one run of ``make model`` (run 22) with rumur v2025.02.02
 (the Debian package), options ``--threads 2 --pack-state off
 --deadlock-detection stuck``, and the generated C compiled with ``-O2
 -mcx16``. A failing run stops at its first counterexample, and its state
@@ -131,33 +134,33 @@ count changes from run to run because the two threads search in parallel.
    * - messages_no_line_index
      - line index held by the entry
      - WR carries the line of another write
-     - 16,168
+     - 14,907
      - below 1 s
    * - messages_no_ready_drop
      - ready low during the rate sequence
      - line transferred while ck_core is stopped
-     - 802
+     - 1,152
      - below 1 s
    * - selector
      -
      - pass
-     - 3,200,333
-     - 222 s
+     - 2,568,731
+     - 176 s
    * - selector_no_forward
      - hit flag forwarded from the registered row decision
      - hit flag does not match open row
-     - 20,817
-     - below 1 s
+     - 428,915
+     - 17 s
    * - selector_any_aged_close
      - no older hit in the channel for the aged close request
      - bounded wait exceeded
-     - 3,817,665
-     - 234 s
+     - 3,013,992
+     - 180 s
    * - selector_no_dir_hold
      - dir_hold
      - bounded wait exceeded
-     - 1,554,252
-     - 101 s
+     - 1,413,536
+     - 82 s
 
 The bound of 23 cycles was checked only as a limit that passes. Whether a
 lower limit also holds under the new pipeline was not run.
@@ -257,27 +260,33 @@ them.
 
 #. The hit flag of a new entry is taken from the bank state after the row
    decision of the previous cycle, which the bank table has not applied yet.
-   An ACT sets the flag of its own entry only, and a later entry to the same
-   bank and row takes the flag in the cycle after its predecessor issues.
+   An ACT sets the flag of its own entry only. A later entry to the same bank
+   and row that arrives before the row's ACT takes the flag in the cycle
+   after its predecessor issues, and one that arrives while the row is open
+   has it at once.
 #. A close request is registered from registered aged-miss flags, so it
    takes effect two cycles after its cause. Its aged-miss part is set only
-   for an open bank, and it is cleared by the PRE of that bank.
+   for an open bank and not in the cycle after the bank's PRE, and it is
+   cleared by the PRE of that bank.
 #. An aged miss raises the close request only when no row hit older than it
    waits anywhere in the channel. A write without its line counts neither as
-   the miss nor as the older hit.
+   the miss nor as the older hit. An entry behind an older entry of its bank
+   and row, and an entry whose hit flag is being set, are not counted as the
+   miss.
 #. A bank is precharged for a miss only when no entry has its hit flag set
    for that bank. A write without its line counts as a hit, so it holds the
    bank open until the close request.
 #. Row commands are chosen in this order: REFPB to the bank next in turn when
    it is closed and a refresh is owed, PRE for a close request, ACT for the
-   oldest entry whose bank is closed, PRE for the oldest miss.
-#. ACT opens the row of the oldest entry of the bank, whether or not that
-   entry is a write with its line.
+   oldest entry whose bank is closed, PRE for the oldest miss. While a forced
+   REFPB waits with its bank closed, no ACT or PRE is chosen.
+#. ACT opens the row of the oldest entry of the bank, passing over writes
+   without their line and the entries behind them in their row.
 #. A column command goes to the oldest entry that hits, is of the current
    direction, has its line if it is a write, and has no older entry to the
    same bank and row. Its bank must be ready and free of a close request.
-#. Write counts for write_high and write_low include writes without their
-   line.
+#. Write counts for write_high and write_low include only writes whose line
+   is bound.
 #. The direction rule reads the window as it stands at the start of the
    cycle. The request allocated in the same cycle only sets the direction
    when the window holds no entry of either type.

@@ -187,10 +187,16 @@ begin
   return false;
 end;
 
+-- last cycle's ACT marks this entry at the end of the cycle
+function act_marking(i : index_t) : boolean;
+begin
+  return row_q.command = ACT & row_q.bank = entry[i].bank & row_q.row = entry[i].row & !entry[i].pred;
+end;
+
 -- aged miss with no older counted hit anywhere in the window
 function aged_miss(i : index_t) : boolean;
 begin
-  if i >= fill | entry[i].hit | !counted(i) | entry[i].age < MISS_AGE then
+  if i >= fill | hit_soon(i) | entry[i].pred | act_marking(i) | !counted(i) | entry[i].age < MISS_AGE then
     return false;
   end;
   if OLDER_HIT_CLOSE then
@@ -358,6 +364,9 @@ begin
   if refresh_force & ref_ok(refresh_next) then
     row_command := REFPB;
     row_bank := refresh_next;
+  elsif refresh_force & !bank[refresh_next].open then
+    -- a forced refresh with its bank closed holds every ACT and PRE
+    row_command := NOP;
   elsif pre_any then
     -- the RTL takes the lowest bank, the model any of them
     row_command := PRE;
@@ -420,7 +429,7 @@ begin
 
   -- close requests and aged misses, both registered
   for c : bank_t do
-    close_next[c] := (refresh_force & refresh_next = c) | (bank[c].open & bank[c].aged_miss);
+    close_next[c] := (refresh_force & refresh_next = c) | (bank[c].open & !closing(c) & bank[c].aged_miss);
     aged_next[c] := false;
   end;
   for i : index_t do
@@ -474,8 +483,7 @@ begin
       if released(i) then
         hit_next[i] := true;
         pred_next[i] := false;
-      elsif row_q.command = ACT & row_q.bank = entry[i].bank & row_q.row = entry[i].row
-            & !entry[i].pred then
+      elsif act_marking(i) then
         hit_next[i] := true;
         act_marked := act_marked + 1;
       elsif row_q.command = PRE & row_q.bank = entry[i].bank then
