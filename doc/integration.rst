@@ -455,8 +455,8 @@ The chip's reset sequence must follow these rules:
 core_rst_n alone keeps the rate and discards the queued requests and lines.
 hresetn alone resets the AHB registers and leaves traffic running. After a
 core reset the ports stay not-ready until the timing set has been loaded,
-which needs hclk running and hresetn high, and until tRP after each
-channel's PREA.
+which needs hclk running, and until tRP after the PREAs of both
+channels.
 
 Rate switch
 -----------

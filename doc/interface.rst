@@ -317,18 +317,22 @@ at least t. A bank is open from its ACT to the next PRE or PREA, else closed.
    * - between SRE and SRX
      - no command but NOP on either bus
 
-A row command and a column command in one cycle never name the same bank.
+After an SRX the rules count only the commands since it. No rule spaces a
+REFPB from an ACT to another bank. A row command and a column command in one
+cycle never name the same bank.
 
 Refresh
 -------
 
 Each channel counts refresh intervals of tREFI cycles from the end of its
-startup PREA and from each SRX, and stops counting from SRE to SRX. Every
+startup PREA and from each SRX, and stops counting from SRE to SRX. After a
+startup SRX, the PREA starts the count again. Every
 interval adds one owed refresh. Each REFPB pays one, and REFPBs go to banks
 0, 1, ..., 15, 0, ... in turn, continuing across self-refresh and starting at
 bank 0 after a core reset. SRE clears the owed count. The owed count never
 exceeds the postponement limit plus one: at the limit, the bank that is next
-in turn is closed and refreshed ahead of other traffic to it.
+in turn is closed and refreshed ahead of other traffic to it. Once that bank
+is closed, no ACT or PRE to another bank issues until its REFPB.
 
 Latency and throughput
 ----------------------
@@ -348,18 +352,22 @@ bound how long any request waits:
 - A bank has a close request while its refresh is forced, while the channel
   is entering self-refresh, or while a row miss to it has waited at least
   miss_age cycles and no row hit older than that miss waits anywhere in the
-  channel (a write without its line is not counted as the miss). The close
-  request is registered, is set only for an open bank, and is cleared by the
-  bank's PRE. A bank with a close request issues no column command until it
+  channel. Counted as the miss is only an entry that is not a write without
+  its line, has no older entry to its bank and row, and whose hit flag is not
+  being set. The close request is registered, is set only for an open bank
+  and not in the cycle after its PRE, and is cleared by the bank's PRE. A bank with a close request issues no column command until it
   has been precharged.
 - A bank with an open row is precharged for a miss only when no waiting
   entry hits its open row, or when it has a close request. A PRE follows the
   bank's ACT by at least the larger of tRAS and 6 cycles, and waits for the
   write data of every earlier WR to the bank.
-- Row commands are chosen in this order: a forced REFPB to the bank next in
-  turn, PRE for a close request, ACT for the oldest entry of a closed bank
-  (the row of that entry), PRE for a miss, and an opportunistic REFPB when
-  the bank next in turn is closed and no waiting entry needs it.
+- Row commands whose timing rules are met are chosen in this order: a forced
+  REFPB to the bank next in turn, PRE for a close request, ACT for the oldest
+  entry of a closed bank that is neither a write without its line nor behind
+  one in its row (the row of that entry), PRE for a miss, and an
+  opportunistic REFPB when the bank next in turn is closed and no waiting
+  entry needs it. While a forced REFPB waits with its bank closed, no ACT or
+  PRE is chosen.
 - A column command goes to the oldest entry that hits, is of the current
   direction, has its line if it is a write, has no older entry to the same
   bank and row, and whose bank meets its timing and has no close request.
@@ -374,17 +382,21 @@ bound how long any request waits:
   other type does. When neither type waits, the direction is taken from the
   request that is being accepted, in the same cycle, so a row-hit read after
   a write keeps the latency above. A write sets it only if its line binds in
-  that cycle.
+  that cycle. The direction in cycle n governs the column commands on the
+  pins in cycle n + 3.
 - SRE waits until the write data of every WR has left.
-- A REFPB never issues in the cycle after an ACT, so the first-legal-cycle
-  rule below does not cover REFPB.
+- A REFPB never issues in the cycle after an ACT, nor less than tRP after a
+  PRE or PREA to any bank, so the first-legal-cycle rule below does not cover
+  REFPB.
 
 dir_hold must exceed tRTW and tWTR, and tWR must exceed WL, in both timing
-sets. The reset values meet both.
+sets. tREFI must exceed tRFCpb and tRP + max(tRAS, tRTP, tWR) + 18 in both
+timing sets. The reset values meet all three.
 
 On a channel with no competing traffic, a request's ACT, PRE and column
-command each issue in the first cycle that the timing rules allow, once the
-request has been in the block for 6 cycles. With reads waiting, the first WR
+command each issue in the first cycle that the timing rules allow, and no
+earlier than cycle t + 5 for a request transferred in cycle t (for a write,
+the later of its own and its line's transfer). With reads waiting, the first WR
 comes no earlier than dir_wait + 3 cycles after the oldest write's transfer,
 and within tRTW + 12 cycles once writes waiting reach write_high or that wait
 has ended. SRX is held to the tCKESR of the set that the rate sequence
@@ -460,9 +472,10 @@ rate, with each value in cycles of that rate's ck_core.
    * - 0x044
      - STATUS
      - read
-     - 0 actual rate, 1 busy, 2 loaded, 3 channel 0 in self-refresh, 4 channel 1 in self-refresh
+     - 0 actual rate (phy_rate_lo), 1 busy, 2 loaded, 3 channel 0 in self-refresh, 4 channel 1 in self-refresh
 
-Timing fields of 0 act as 1. WL lies in 2 to 31, and 0 or 1 acts as 2. The
+Timing fields of 0 act as 1, and tRP, tRCD, tRRD and tRFCpb below 2 act as
+2. WL lies in 2 to 31, and 0 or 1 acts as 2. The
 postponement limit lies in 1 to 15, and 0 acts as 1. write_low must be below
 write_high. Every other address in 0x000 to 0xFFF, any other hsize, an
 unaligned address, a write to STATUS and a write of go while busy is 1 get an
@@ -491,7 +504,8 @@ data phase has ended. New register values have no effect until the next load.
 Rate sequence
 -------------
 
-A write of CTRL with go set starts a rate sequence towards rate_req. The
+A write of CTRL with go set starts a rate sequence towards the rate_req
+written with the go. The
 sequence is the only way to change the rate and the only way to apply new
 timing values, so a go with rate_req equal to the actual rate runs the same
 steps without the clock change. On the ck_core side it runs as follows.
@@ -560,16 +574,21 @@ line senders share the same reset, so both streams restart together and the
 first line after the reset belongs to the first write after it. After the
 reset the ck_core side loads the set of the rate in use. Then each channel
 that was in self-refresh issues SRX, no earlier than tCKESR after the reset
-ends, and issues PREA tXS after the SRX. Every other channel issues PREA as
-its first command, no earlier than the largest of tXS, tRAS, tWR and tRFCpb
-after the load, since the reset can fall just after an SRX, ACT, WR or REFPB
-has reached the pins. reqN_ready and wdN_ready stay 0 during the reset and until
-tRP has passed after the PREA of each channel. The load needs hclk running and
-hresetn high, so with hclk stopped the ports stay not-ready.
+ends, and issues PREA tXS + 1 cycles after the SRX. Every other channel
+issues PREA as its first command, no earlier than the largest of tXS, tRAS,
+tRTP, tWR and tRFCpb after the load, since the reset can fall just after an
+SRX, ACT, RD, WR or REFPB has reached the pins. reqN_ready and wdN_ready of
+both channels stay 0 during the reset and until tRP has passed after the
+PREAs of both channels. In the cycle in which core_rst_n falls and up to
+three cycles after it, the ports may still take transfers, which the reset
+discards, and commands may still reach the pins. The load needs hclk
+running, so with hclk stopped the ports stay not-ready. With hresetn low it
+takes the reset values.
 
 A go still waiting when the reset starts is dropped, so that no go runs twice,
-and the AHB side sees busy fall. A go written during the reset runs after
-startup. A rate sequence that the reset interrupts ends as follows, with the
+and the AHB side sees busy fall. A go whose data phase ends less than seven
+hclk cycles after core_rst_n falls may be dropped or run after startup, and a
+later one runs after startup. A rate sequence that the reset interrupts ends as follows, with the
 steps numbered as under Rate sequence.
 
 .. list-table::
@@ -610,7 +629,7 @@ The internal reset of the hclk domain starts after the second hclk edge that
 samples hresetn low and ends after the second edge that samples it high. A
 transfer whose data phase ends at one of the first two edges that sample
 hresetn low is performed, and one still in its data phase after them is
-abandoned. From the third edge that samples hresetn low up to the first edge
+abandoned. A go performed then may run or be dropped. From the third edge that samples hresetn low up to the first edge
 that samples it high, hreadyout is 1 and hresp is 0. A transfer whose address
 phase ends at or after the first edge that samples hresetn high is performed.
 Its data phase is extended by wait states until the internal reset has ended,
