@@ -12,6 +12,9 @@ package bench_pkg;
   // selector pick to the command on the pins, cycles 2 to 5 of a row-hit read on an idle channel
   localparam int PICK_TO_PIN = 3;
 
+  // WINDOW_DEPTH of pinyon_sched as built. The netlist keeps no parameter, so the bench holds its own copy.
+  localparam int WINDOW_DEPTH = 32;
+
   // tag phases of the directed stream
   localparam logic [3:0] PHASE_BURST = 4'd2;
   localparam logic [3:0] PHASE_PAIR = 4'd3;

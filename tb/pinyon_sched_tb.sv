@@ -680,11 +680,16 @@ module pinyon_sched_tb;
   end
 
   task automatic check_sequence_end();
-    real old_period;
-    real new_period;
     if (hold_valid_check && !(req_valid[0] && req_valid[1] && wd_valid[0] && wd_valid[1])) begin
       fail("a sender was not holding valid across the rate sequence");
     end
+    check_release("ready rose", sequence_rise_time);
+  endtask
+
+  // what must hold once the sequence lets the ports be ready, by the time that ready rises or busy falls
+  task automatic check_release(input string what, input real when);
+    real old_period;
+    real new_period;
     for (int c = 0; c < 2; c++) begin
       int sre;
       int srx;
@@ -693,9 +698,9 @@ module pinyon_sched_tb;
       srx = c ? u_checker1.srx_count : u_checker0.srx_count;
       last_srx = c ? u_checker1.last_srx : u_checker0.last_srx;
       if (sre == sequence_sre[c] || srx == sequence_srx[c]) begin
-        fail($sformatf("ready rose before channel %0d went through SRE and SRX", c));
+        fail($sformatf("%0s before channel %0d went through SRE and SRX", what, c));
       end else if (cycle - last_srx < int'(pending_set.t_xs)) begin
-        fail($sformatf("ready rose %0d cycles after SRX of channel %0d, tXS %0d", cycle - last_srx, c, pending_set.t_xs));
+        fail($sformatf("%0s %0d cycles after SRX of channel %0d, tXS %0d", what, cycle - last_srx, c, pending_set.t_xs));
       end
     end
     if (phy_rate_lo !== sequence_target_lo) begin
@@ -706,9 +711,9 @@ module pinyon_sched_tb;
       new_period = sequence_target_lo ? 2.0 * period_ns : period_ns;
       if (sequence_rate_change < 0) begin
         fail("rate changed without a change of phy_rate_lo");
-      end else if (sequence_rise_time - sequence_rate_time < 8.0 * old_period + 16.0 * new_period - 0.1) begin
-        fail($sformatf("ready rose %0.2f ns after the rate outputs changed, the clock change needs %0.2f ns",
-                       sequence_rise_time - sequence_rate_time, 8.0 * old_period + 16.0 * new_period));
+      end else if (when - sequence_rate_time < 8.0 * old_period + 16.0 * new_period - 0.1) begin
+        fail($sformatf("%0s %0.2f ns after the rate outputs changed, the clock change needs %0.2f ns", what,
+                       when - sequence_rate_time, 8.0 * old_period + 16.0 * new_period));
       end
     end else if (sequence_rate_change >= 0) begin
       fail("phy_rate_lo changed in a sequence without a rate change");
@@ -780,8 +785,19 @@ module pinyon_sched_tb;
         break;
       end
     end while (status[1] && polls < 2000);
+    // busy falls when the sequence releases the ports, and a request port then stays low only while
+    // WINDOW_DEPTH requests wait on its channel. A line port has no such bound to check, since the
+    // block holds up to 128 lines and may hold fewer.
     if (!sequence_done) begin
-      fail("STATUS busy fell before the ports became ready");
+      check_release("STATUS busy fell", $realtime);
+      for (int c = 0; c < 2; c++) begin
+        int held;
+        held = c ? u_checker1.outstanding() : u_checker0.outstanding();
+        if (held < WINDOW_DEPTH) begin
+          fail($sformatf("STATUS busy fell before the ports became ready, %0d requests waiting on channel %0d, window %0d",
+                         held, c, WINDOW_DEPTH));
+        end
+      end
       while (!sequence_done) @(posedge drive_clk);
     end
     wait_hclk(6);
