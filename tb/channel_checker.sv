@@ -337,9 +337,6 @@ module channel_checker
     if (col_cmd == COL_NOP && (col_bank != 0 || col_addr != 0 || col_tag != 0)) begin
       fail("column bus: NOP with nonzero fields");
     end
-    if (!wdata_valid && wdata != 0) begin
-      fail("write data: nonzero without phy_wdata_valid");
-    end
   endtask
 
   task automatic check_column();
@@ -986,6 +983,11 @@ module channel_checker
         fail($sformatf("wait: tag %h waiting for %0d cycles", waiting[0].word[31:0], cycle - waiting[0].arrival));
         waiting[0].reported = 1;
       end
+    end
+
+    // idle write data, in a core reset too
+    if (dram_known && !wdata_valid && wdata != 0) begin
+      fail($sformatf("write data: nonzero without phy_wdata_valid%0s", core_rst_n ? "" : " during a core reset"));
     end
   end
 

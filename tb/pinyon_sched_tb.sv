@@ -1017,6 +1017,74 @@ module pinyon_sched_tb;
     hold_valid_check = 0;
   endtask
 
+  task automatic queue_request(input int channel, input bit write, input int bank, input int row, input int column,
+                               input logic [31:0] tag, input int idle, input bit drain);
+    logic [95:0] entry;
+    entry = '0;
+    entry[REQ_WRITE_BIT] = write;
+    entry[REQ_BANK_LSB+:4] = 4'(bank);
+    entry[REQ_ROW_LSB+:17] = 17'(row);
+    entry[REQ_COL_LSB+:9] = 9'(column);
+    entry[31:0] = tag;
+    entry[ENTRY_IDLE_LSB+:15] = 15'(idle);
+    entry[ENTRY_LINE_DELAY_LSB+:8] = LINE_EARLY;
+    entry[ENTRY_DRAIN_BIT] = drain;
+    if (channel == 0) begin
+      u_source0.push(entry);
+    end else begin
+      u_source1.push(entry);
+    end
+  endtask
+
+  task automatic reset_now();
+    #0.001;
+    core_rst_n = 0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1;
+  endtask
+
+  // Writes with their lines on channel 0 and a core reset in each cycle from a WR on the pins to
+  // WL + 4 after it, at full rate and then at low rate.
+  task automatic test_reset_wdata();
+    int owed_at_reset;
+    start("reset", 0);
+    source_enable = 1;
+    for (int low_rate = 0; low_rate < 2; low_rate++) begin
+      int latency;
+      latency = int'(reset_set[low_rate].wl);
+      if (low_rate) begin
+        rate_sequence(1, reset_set[1], 0);
+      end
+      case_begin($sformatf("core reset in each cycle of write data at %0s rate", low_rate ? "low" : "full"));
+      owed_at_reset = 0;
+      for (int delay = 0; delay <= latency + 4; delay++) begin
+        bit reached;
+        for (int i = 0; i < 8; i++) begin
+          queue_request(0, 1, 4 * (i % 4) + delay % 4, 32'h300 + delay, i, {4'd10, 4'(low_rate), 8'(delay), 16'(i)}, 0,
+                        i == 0);
+        end
+        reached = 0;
+        for (int i = 0; i < 2000 && !reached; i++) begin
+          @(negedge sample_clk);
+          #0.001;
+          reached = phy0_col_cmd === COL_WR;
+        end
+        if (!reached) begin
+          fail("stimulus: no WR on channel 0 before the core reset");
+        end
+        repeat (delay) @(negedge sample_clk);
+        owed_at_reset += u_checker0.wdata_expected.size() > 0 ? 1 : 0;
+        reset_now();
+        wait_ready(4000);
+      end
+      run_traffic(4000);
+      if (owed_at_reset < latency) begin
+        fail($sformatf("stimulus: only %0d core resets fell with write data owed", owed_at_reset));
+      end
+      case_end();
+    end
+  endtask
+
   // cases of a run, each with its own error count and a few messages of its own
   string case_name;
   int case_errors;
@@ -1600,10 +1668,29 @@ module pinyon_sched_tb;
     end
   endtask
 
+  // The next test of a run starts from a system reset, which returns the rate, the DRAM state and
+  // every register to their power-up values.
+  task automatic restart();
+    source_enable = 0;
+    wait_limit = 4096;
+    hold_valid_check = 0;
+    sequence_armed = 0;
+    alternate_valid = 0;
+    hclk_stop = 0;
+    u_source0.clear();
+    u_source1.clear();
+    wait_cycles(20);
+    top_hresetn = 0;
+    #0.3;
+    core_rst_n = 0;
+  endtask
+
   // watchdog
   real watchdog_ns;
 
   initial begin
+    string tests[$];
+    int first;
     if (!$value$plusargs("test=%0s", test_name)) begin
       test_name = "workload";
     end
@@ -1612,7 +1699,18 @@ module pinyon_sched_tb;
     end
     verbose = $test$plusargs("verbose");
     random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
-    watchdog_ns = test_name == "resets" ? 120000.0 : 60000.0;
+
+    // a run may name several tests, separated by commas
+    first = 0;
+    watchdog_ns = 0.0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        watchdog_ns += tests[$] == "resets" ? 120000.0 : 60000.0;
+        first = i + 1;
+      end
+    end
+
     core_rst_n = 0;
     top_hresetn = 0;
     test_mode = 0;
@@ -1654,19 +1752,27 @@ module pinyon_sched_tb;
       period_ns = 1.066667;
     end
     $display("test %0s, seed %0d, ck_hi period %0.6f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "backpressure": test_backpressure();
-      "binding": test_binding();
-      "collisions": test_collisions();
-      "ahb": test_ahb();
-      "resets": test_resets();
-      "loads": test_loads();
-      "rate": test_rate();
-      "random": test_random();
-      default: fail($sformatf("unknown test %0s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        restart();
+        $display("test %0s starts in cycle %0d", test_name, cycle);
+      end
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "backpressure": test_backpressure();
+        "binding": test_binding();
+        "collisions": test_collisions();
+        "ahb": test_ahb();
+        "resets": test_resets();
+        "loads": test_loads();
+        "rate": test_rate();
+        "random": test_random();
+        "reset_wdata": test_reset_wdata();
+        default: fail($sformatf("unknown test %0s", test_name));
+      endcase
+    end
     finish_run();
   end
 
