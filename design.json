@@ -81,7 +81,7 @@
       "+test=binding +seed=1",
       "+test=collisions +seed=1",
       "+test=ahb +seed=1",
-      "+test=resets,reset_wdata +seed=1",
+      "+test=resets,startup_reset,reset_wdata +seed=1",
       "+test=loads +seed=1",
       "+test=rate +seed=1",
       "+test=random +seed=1",

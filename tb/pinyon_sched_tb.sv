@@ -435,6 +435,34 @@ module pinyon_sched_tb;
     core_rst_n = 1;
   endtask
 
+  function automatic logic [31:0] set_word(input timing_set_t set, input int index);
+    case (index)
+      0: return {set.t_rrd, set.t_ras, set.t_rp, set.t_rcd};
+      1: return {set.t_rtw, set.t_ccd_s, set.t_ccd_l, set.t_faw};
+      2: return {3'b0, set.wl, set.t_wr, set.t_rtp, set.t_wtr};
+      3: return {8'b0, set.t_ckesr, set.t_xs, set.t_rfcpb};
+      4: return {12'b0, set.postpone, set.t_refi};
+      5: return {8'b0, set.dir_hold, set.dir_wait, set.miss_age};
+      default: return {18'b0, set.write_low, 2'b0, set.write_high};
+    endcase
+  endfunction
+
+  task automatic program_set(input int index, input timing_set_t set);
+    for (int i = 0; i < 7; i++) begin
+      timing_words[7*index+i] = set_word(set, i);
+      ahb_write(12'(32 * index + 4 * i), timing_words[7*index+i]);
+    end
+    file_set[index] = set;
+  endtask
+
+  // a new full-rate set, loaded by a core reset
+  task automatic load_full_set(input timing_set_t set);
+    program_set(0, set);
+    pending_set = set;
+    core_reset(CORE_RESET_NS);
+    wait_ready(4000);
+  endtask
+
   task automatic start(input string timing_name, input bit write_registers);
     read_timing("reset");
     reset_set[0] = file_set[0];
@@ -1041,6 +1069,45 @@ module pinyon_sched_tb;
     core_rst_n = 0;
     #(CORE_RESET_NS);
     core_rst_n = 1;
+  endtask
+
+  // A read reaches the pins of channel 0 and core_rst_n falls 0 to 2 cycles later. tRTP is far above
+  // the other terms of the startup wait, so only a wait that covers tRTP keeps the PREA legal.
+  task automatic test_startup_reset();
+    timing_set_t set;
+    start("reset", 0);
+    set = reset_set[0];
+    set.t_rtp = 8'd250;
+    set.t_ras = 8'd10;
+    set.t_xs = 8'd10;
+    set.t_wr = 8'd10;
+    set.t_rfcpb = 8'd10;
+    set.t_refi = 16'hFFFF;
+    load_full_set(set);
+    source_enable = 1;
+    for (int delay = 0; delay < 3; delay++) begin
+      bit reached;
+      case_begin($sformatf("core reset %0d cycles after a read reaches the pins", delay));
+      for (int c = 0; c < 2; c++) begin
+        queue_request(c, 0, 3, 32'h155 + delay, delay, {4'd9, 4'(c), 24'(delay)}, 0, 1);
+      end
+      reached = 0;
+      for (int i = 0; i < 2000 && !reached; i++) begin
+        @(negedge sample_clk);
+        #0.001;
+        reached = phy0_col_cmd === COL_RD;
+      end
+      if (!reached) begin
+        fail("stimulus: no read on channel 0 before the core reset");
+      end
+      repeat (delay) @(negedge sample_clk);
+      if (!u_checker0.bank_open[3]) begin
+        fail("stimulus: bank 3 of channel 0 closed at the core reset");
+      end
+      reset_now();
+      wait_ready(4000);
+      case_end();
+    end
   endtask
 
   // Writes with their lines on channel 0 and a core reset in each cycle from a WR on the pins to
@@ -1769,6 +1836,7 @@ module pinyon_sched_tb;
         "loads": test_loads();
         "rate": test_rate();
         "random": test_random();
+        "startup_reset": test_startup_reset();
         "reset_wdata": test_reset_wdata();
         default: fail($sformatf("unknown test %0s", test_name));
       endcase
