@@ -105,6 +105,7 @@ module channel_checker
   int max_outstanding;
   int max_lines_held;
   int column_commands;
+  int owed_peak;
 
   // bank state and command history
   bit bank_open[BANKS];
@@ -253,6 +254,7 @@ module channel_checker
     max_outstanding = 0;
     max_lines_held = 0;
     column_commands = 0;
+    owed_peak = 0;
     sre_count = 0;
     srx_count = 0;
     resolved_alternate = 0;
@@ -975,6 +977,9 @@ module channel_checker
       if (owed_at(cycle - REFRESH_SLACK) > int'(rule.postpone) + 1) begin
         fail($sformatf("refresh: %0d refreshes owed, postponement limit %0d", owed_at(cycle - REFRESH_SLACK),
                        rule.postpone));
+      end
+      if (owed_at(cycle - REFRESH_SLACK) > owed_peak) begin
+        owed_peak = owed_at(cycle - REFRESH_SLACK);
       end
 
       check_wdata();

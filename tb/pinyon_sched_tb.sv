@@ -1064,6 +1064,42 @@ module pinyon_sched_tb;
     end
   endtask
 
+  // Reads in every cycle to any bank and one of eight rows are nearly all row misses, so an ACT or a
+  // PRE is due in almost every cycle, and the refresh at the postponement limit must still get through.
+  task automatic forced_refresh_case(input bit low_rate, input int count);
+    timing_set_t set;
+    int limit;
+    set = reset_set[low_rate];
+    limit = int'(set.postpone);
+    case_begin($sformatf("forced refresh under row misses at %0s rate", low_rate ? "low" : "full"));
+    rate_sequence(low_rate, set, 0);
+    u_checker0.owed_peak = 0;
+    u_checker1.owed_peak = 0;
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < count; i++) begin
+        queue_request(c, 0, random_below(16), 32'h6000 + 16 * c + random_below(8), random_below(512),
+                      {4'd11, 4'(c), 24'(i)}, 0, 0);
+      end
+    end
+    run_traffic(8 * count);
+    for (int c = 0; c < 2; c++) begin
+      int peak;
+      peak = c ? u_checker1.owed_peak : u_checker0.owed_peak;
+      $display("channel %0d: at most %0d refreshes owed, postponement limit %0d", c, peak, limit);
+      if (peak < limit) begin
+        fail($sformatf("stimulus: channel %0d owed at most %0d refreshes, below the postponement limit %0d", c, peak,
+                       limit));
+      end
+    end
+    case_end();
+  endtask
+
+  task automatic test_refresh_force();
+    start("reset", 0);
+    forced_refresh_case(1, 1500);
+    forced_refresh_case(0, 2000);
+  endtask
+
   task automatic reset_now();
     #0.001;
     core_rst_n = 0;
@@ -1836,6 +1872,7 @@ module pinyon_sched_tb;
         "loads": test_loads();
         "rate": test_rate();
         "random": test_random();
+        "refresh_force": test_refresh_force();
         "startup_reset": test_startup_reset();
         "reset_wdata": test_reset_wdata();
         default: fail($sformatf("unknown test %0s", test_name));
