@@ -35,6 +35,9 @@ module channel_checker
   localparam real RESET_SETTLE_NS = 34.2;
   // the bench does not know which cycle of the startup PREA or SRX starts the refresh interval
   localparam int REFRESH_SLACK = 4;
+  // an entry counts as a hit older than a miss only once its row, line and predecessors have been
+  // settled for this long, so that the selector's view of it cannot lag the pins
+  localparam int HIT_SETTLE = 2 * PICK_LAG + 2;
 
   typedef struct {
     logic [63:0] word;
@@ -42,6 +45,7 @@ module channel_checker
     int arrival_order;
     int write_index;
     int ready;
+    int wait_from;
     bit reported;
   } request_record_t;
 
@@ -52,6 +56,12 @@ module channel_checker
     logic [16:0] row;
     int earliest;
   } row_record_t;
+
+  typedef struct {
+    int cycle;
+    logic [3:0] bank;
+    logic [31:0] tag;
+  } precharge_record_t;
 
   typedef struct {
     int due;
@@ -99,6 +109,11 @@ module channel_checker
   int column_at[logic [31:0]];
   int column_earliest[logic [31:0]];
   logic [63:0] word_of[logic [31:0]];
+
+  // PREs over a waiting hit that only self-refresh entry can explain, and the last column command
+  // to each bank and row
+  precharge_record_t unexplained_pre[$];
+  int last_row_column[logic [20:0]];
 
   // figures and counters read by the test sequences
   int requests_served;
@@ -220,6 +235,8 @@ module channel_checker
     column_at.delete();
     column_earliest.delete();
     word_of.delete();
+    unexplained_pre.delete();
+    last_row_column.delete();
     line_store.delete();
     wdata_expected.delete();
     arrival_order = 0;
@@ -282,6 +299,7 @@ module channel_checker
     record.arrival_order = arrival_order;
     record.write_index = -1;
     record.ready = cycle;
+    record.wait_from = cycle;
     record.reported = 0;
     arrival_order++;
     arrival_at[req_data[31:0]] = cycle;
@@ -299,6 +317,9 @@ module channel_checker
       end
     end
     waiting.push_back(record);
+    if (held_by_line(waiting.size() - 1)) begin
+      waiting[waiting.size()-1].wait_from = NEVER;
+    end
     if (waiting.size() > QUEUE_SLOTS) begin
       fail($sformatf("capacity: %0d requests held, the queue has %0d slots", waiting.size(), QUEUE_SLOTS));
     end
@@ -311,6 +332,11 @@ module channel_checker
     foreach (waiting[i]) begin
       if (waiting[i].write_index == lines_accepted) begin
         waiting[i].ready = cycle;
+      end
+    end
+    foreach (waiting[i]) begin
+      if (waiting[i].wait_from == NEVER && !held_by_line(i)) begin
+        waiting[i].wait_from = cycle;
       end
     end
     line_store[lines_accepted] = wd_data;
@@ -341,6 +367,101 @@ module channel_checker
     end
   endtask
 
+  function automatic logic [3:0] bank_of(input int index);
+    return waiting[index].word[REQ_BANK_LSB+:BANK_BITS];
+  endfunction
+
+  function automatic logic [16:0] row_of(input int index);
+    return waiting[index].word[REQ_ROW_LSB+:ROW_BITS];
+  endfunction
+
+  // waiting entry that hits its open row with its line, no predecessor and an ACT that the selector has seen
+  function automatic bit settled_hit(input int index);
+    logic [3:0] bank;
+    logic [16:0] row;
+    bank = bank_of(index);
+    row = row_of(index);
+    if (!bank_open[bank] || open_row[bank] != row || last_act[bank] + HIT_SETTLE > cycle) begin
+      return 0;
+    end
+    if (waiting[index].ready == NEVER || waiting[index].ready + HIT_SETTLE > cycle) begin
+      return 0;
+    end
+    if (last_row_column.exists({bank, row}) && last_row_column[{bank, row}] + HIT_SETTLE > cycle) begin
+      return 0;
+    end
+    for (int i = 0; i < index; i++) begin
+      if (bank_of(i) == bank && row_of(i) == row) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A row miss to the bank that has waited miss_age cycles and has its line, with no settled hit
+  // older than it in the channel, may have raised a close request.
+  function automatic bit aged_miss_waits(input logic [3:0] bank);
+    bit hit_ahead;
+    hit_ahead = 0;
+    foreach (waiting[i]) begin
+      if (!hit_ahead && bank_of(i) == bank && row_of(i) != open_row[bank] && waiting[i].ready != NEVER
+          && waiting[i].arrival + int'(rule.miss_age) <= cycle) begin
+        return 1;
+      end
+      hit_ahead |= settled_hit(i);
+    end
+    return 0;
+  endfunction
+
+  function automatic bit refresh_may_force(input logic [3:0] bank);
+    return bank == next_refresh_bank[3:0] && owed_at(cycle + REFRESH_SLACK, 1) >= int'(rule.postpone);
+  endfunction
+
+  // A PRE over a waiting hit needs a close request. One from a forced refresh or an aged miss is
+  // credited whenever it may have been due. A channel entering self-refresh closes its banks and
+  // opens none, so a PRE that only self-refresh entry can explain is judged by what follows it.
+  task automatic check_precharge_hit();
+    precharge_record_t record;
+    int hit;
+    hit = -1;
+    foreach (waiting[i]) begin
+      if (hit < 0 && bank_of(i) == row_bank && row_of(i) == open_row[row_bank]
+          && waiting[i].arrival + PICK_LAG <= cycle) begin
+        hit = i;
+      end
+    end
+    if (hit < 0 || refresh_may_force(row_bank) || aged_miss_waits(row_bank)) begin
+      return;
+    end
+    record.cycle = cycle;
+    record.bank = row_bank;
+    record.tag = waiting[hit].word[31:0];
+    unexplained_pre.push_back(record);
+  endtask
+
+  task automatic settle_precharges(input string what);
+    foreach (unexplained_pre[i]) begin
+      fail($sformatf("close request: PRE of bank %0d in cycle %0d over tag %h, no aged miss or forced refresh, %0s",
+                     unexplained_pre[i].bank, unexplained_pre[i].cycle, unexplained_pre[i].tag, what));
+    end
+    unexplained_pre.delete();
+  endtask
+
+  task automatic finish_checks();
+    settle_precharges("and no SRE by the end of the run");
+  endtask
+
+  // A write without its line holds back itself and every later request to its bank and row, so
+  // their wait bound counts from the line's arrival.
+  function automatic bit held_by_line(input int index);
+    for (int i = 0; i <= index; i++) begin
+      if (waiting[i].ready == NEVER && bank_of(i) == bank_of(index) && row_of(i) == row_of(index)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic check_column();
     int index;
     int earliest;
@@ -354,6 +475,7 @@ module channel_checker
                      int'(col_cmd == COL_WR ? rule.t_rtw : rule.t_wtr));
     column_at[col_tag] = cycle;
     column_earliest[col_tag] = earliest;
+    settle_precharges("then a column command before any SRE");
     if (self_refresh) begin
       fail("self-refresh: column command between SRE and SRX");
     end
@@ -418,6 +540,7 @@ module channel_checker
       end
     end
     check_direction(word, waiting[index].ready);
+    last_row_column[{col_bank, word[REQ_ROW_LSB+:ROW_BITS]}] = cycle;
     waiting.delete(index);
     requests_served++;
     column_commands++;
@@ -453,6 +576,7 @@ module channel_checker
     end
     case (row_cmd)
       ROW_ACT: begin
+        settle_precharges("then an ACT before any SRE");
         if (bank_open[row_bank]) begin
           fail($sformatf("bank state: ACT to open bank %0d", row_bank));
         end
@@ -468,6 +592,9 @@ module channel_checker
         end
         if (row_cmd == ROW_PRE && !bank_open[row_bank]) begin
           fail($sformatf("bank state: PRE to closed bank %0d", row_bank));
+        end
+        if (row_cmd == ROW_PRE && bank_open[row_bank]) begin
+          check_precharge_hit();
         end
         for (int b = 0; b < BANKS; b++) begin
           if (bank_open[b] && (row_cmd == ROW_PREA || b == row_bank)) begin
@@ -592,6 +719,7 @@ module channel_checker
       ROW_SRE: begin
         refresh_running = 0;
         refresh_paid = 0;
+        unexplained_pre.delete();
       end
       ROW_SRX: begin
         refresh_running = 1;
@@ -984,9 +1112,12 @@ module channel_checker
 
       check_wdata();
 
-      if (waiting.size() > 0 && !waiting[0].reported && cycle - waiting[0].arrival > wait_limit) begin
-        fail($sformatf("wait: tag %h waiting for %0d cycles", waiting[0].word[31:0], cycle - waiting[0].arrival));
-        waiting[0].reported = 1;
+      for (int i = 0; i < waiting.size() && cycle - waiting[i].arrival > wait_limit; i++) begin
+        if (!waiting[i].reported && waiting[i].wait_from != NEVER && cycle - waiting[i].wait_from > wait_limit) begin
+          fail($sformatf("wait: tag %h waiting for %0d cycles%0s", waiting[i].word[31:0], cycle - waiting[i].wait_from,
+                         waiting[i].wait_from != waiting[i].arrival ? " since the line that held it arrived" : ""));
+          waiting[i].reported = 1;
+        end
       end
     end
 

@@ -145,6 +145,7 @@ module pinyon_sched_tb;
   int wait_limit;
   logic source_enable;
   logic drained[2];
+  logic line_hold[2];
 
   traffic_source #(.CHANNEL(0)) u_source0 (
     .sample_clk(sample_clk),
@@ -152,6 +153,7 @@ module pinyon_sched_tb;
     .sender_rst_n(core_rst_n),
     .enable(source_enable),
     .drained(drained[0]),
+    .line_hold(line_hold[0]),
     .req_ready(req0_ready),
     .wd_ready(wd0_ready),
     .req_valid(req_valid[0]),
@@ -166,6 +168,7 @@ module pinyon_sched_tb;
     .sender_rst_n(core_rst_n),
     .enable(source_enable),
     .drained(drained[1]),
+    .line_hold(line_hold[1]),
     .req_ready(req1_ready),
     .wd_ready(wd1_ready),
     .req_valid(req_valid[1]),
@@ -510,6 +513,8 @@ module pinyon_sched_tb;
     if (!u_checker0.idle() || !u_checker1.idle()) begin
       fail("write data still owed at the end");
     end
+    u_checker0.finish_checks();
+    u_checker1.finish_checks();
     $display("FIGURE cycles %0d", cycle);
     $display("requests served: %0d and %0d, column commands %0d and %0d, ahb transfers %0d",
              u_checker0.requests_served, u_checker1.requests_served, u_checker0.column_commands,
@@ -1098,6 +1103,119 @@ module pinyon_sched_tb;
     start("reset", 0);
     forced_refresh_case(1, 1500);
     forced_refresh_case(0, 2000);
+  endtask
+
+  function automatic int act_count(input int channel, input int bank);
+    int count;
+    count = 0;
+    if (channel == 0) begin
+      foreach (u_checker0.row_log[i]) begin
+        count += (u_checker0.row_log[i].command == ROW_ACT && u_checker0.row_log[i].bank == bank) ? 1 : 0;
+      end
+    end else begin
+      foreach (u_checker1.row_log[i]) begin
+        count += (u_checker1.row_log[i].command == ROW_ACT && u_checker1.row_log[i].bank == bank) ? 1 : 0;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic first_legal(input int channel, input logic [31:0] tag);
+    if (channel == 0) begin
+      u_checker0.check_first_legal(tag);
+    end else begin
+      u_checker1.check_first_legal(tag);
+    end
+  endtask
+
+  // Hits that wait behind an older request of their row keep the row open, a write without its line
+  // holds back only its own row, and a lone miss still issues in the first cycles that the rules allow.
+  task automatic test_close_hits();
+    timing_set_t set;
+    start("reset", 0);
+
+    set = reset_set[0];
+    set.t_ras = 8'd11;
+    set.t_rtp = 8'd2;
+    set.miss_age = 8'd1;
+    set.t_refi = 16'hFFFF;
+    load_full_set(set);
+    case_begin("a read, a write and two reads of one row on a closed bank");
+    for (int c = 0; c < 2; c++) begin
+      queue_request(c, 0, 0, 32'hCA54, 0, {4'd12, 4'(c), 24'd0}, 0, 1);
+      queue_request(c, 1, 0, 32'hCA54, 100, {4'd12, 4'(c), 24'd1}, 0, 0);
+      queue_request(c, 0, 0, 32'hCA54, 1, {4'd12, 4'(c), 24'd2}, 0, 0);
+      queue_request(c, 0, 0, 32'hCA54, 2, {4'd12, 4'(c), 24'd3}, 0, 0);
+    end
+    run_traffic(2000);
+    for (int c = 0; c < 2; c++) begin
+      if (act_count(c, 0) != 1) begin
+        fail($sformatf("channel %0d opened bank 0 %0d times for four requests to one row", c, act_count(c, 0)));
+      end
+    end
+    case_end();
+
+    // The line of the first write is held for longer than the wait bound, so only the write and the
+    // read of its row may wait for it.
+    load_full_set(reset_set[0]);
+    case_begin("reads of other rows in the bank of a write without its line");
+    line_hold = '{1, 1};
+    for (int c = 0; c < 2; c++) begin
+      queue_request(c, 1, 7, 32'hA0, 0, {4'd13, 4'(c), 24'd0}, 0, 1);
+      queue_request(c, 0, 7, 32'hA0, 1, {4'd13, 4'(c), 24'd1}, 8, 0);
+      queue_request(c, 0, 7, 32'hB0, 2, {4'd13, 4'(c), 24'd2}, 9, 0);
+      queue_request(c, 0, 7, 32'hB1, 3, {4'd13, 4'(c), 24'd3}, 9, 0);
+      queue_request(c, 0, 7, 32'hB2, 4, {4'd13, 4'(c), 24'd4}, 9, 0);
+    end
+    fork
+      run_traffic(8000);
+      begin
+        while (u_checker0.writes_accepted == 0 || u_checker1.writes_accepted == 0) begin
+          @(posedge drive_clk);
+        end
+        wait_cycles(4500);
+        line_hold = '{0, 0};
+      end
+    join
+    case_end();
+
+    set = reset_set[0];
+    set.t_rp = 8'd3;
+    set.t_rcd = 8'd3;
+    set.t_ras = 8'd1;
+    set.miss_age = 8'd2;
+    set.t_refi = 16'hFFFF;
+    load_full_set(set);
+    case_begin("a lone read that misses an open row, miss_age 2");
+    for (int c = 0; c < 2; c++) begin
+      queue_request(c, 0, 3, 32'h10, 0, {4'd14, 4'(c), 24'd0}, 0, 1);
+      queue_request(c, 0, 3, 32'h20, 1, {4'd14, 4'(c), 24'd1}, 20, 1);
+    end
+    run_traffic(2000);
+    for (int c = 0; c < 2; c++) begin
+      first_legal(c, {4'd14, 4'(c), 24'd0});
+      first_legal(c, {4'd14, 4'(c), 24'd1});
+    end
+    case_end();
+
+    set = reset_set[0];
+    set.t_rp = 8'd2;
+    set.t_rcd = 8'd3;
+    set.t_ras = 8'd60;
+    set.miss_age = 8'd1;
+    set.t_refi = 16'hFFFF;
+    load_full_set(set);
+    case_begin("a read that misses a row held open by tRAS, miss_age 1");
+    for (int c = 0; c < 2; c++) begin
+      queue_request(c, 0, 13, 32'h98AC, 0, {4'd15, 4'(c), 24'd0}, 0, 1);
+      queue_request(c, 0, 13, 32'h9B9F, 1, {4'd15, 4'(c), 24'd1}, 7, 0);
+    end
+    run_traffic(2000);
+    for (int c = 0; c < 2; c++) begin
+      first_legal(c, {4'd15, 4'(c), 24'd0});
+      first_legal(c, {4'd15, 4'(c), 24'd1});
+    end
+    case_end();
   endtask
 
   task automatic reset_now();
@@ -1775,6 +1893,7 @@ module pinyon_sched_tb;
   // every register to their power-up values.
   task automatic restart();
     source_enable = 0;
+    line_hold = '{0, 0};
     wait_limit = 4096;
     hold_valid_check = 0;
     sequence_armed = 0;
@@ -1822,6 +1941,7 @@ module pinyon_sched_tb;
     bench_lo = 0;
     hclk_stop = 0;
     source_enable = 0;
+    line_hold = '{0, 0};
     alternate_valid = 0;
     wait_limit = 4096;
     bench_errors = 0;
@@ -1873,6 +1993,7 @@ module pinyon_sched_tb;
         "rate": test_rate();
         "random": test_random();
         "refresh_force": test_refresh_force();
+        "close_hits": test_close_hits();
         "startup_reset": test_startup_reset();
         "reset_wdata": test_reset_wdata();
         default: fail($sformatf("unknown test %0s", test_name));

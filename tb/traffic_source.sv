@@ -10,6 +10,7 @@ module traffic_source
   input logic sender_rst_n,
   input logic enable,
   input logic drained,
+  input logic line_hold,
   input logic req_ready,
   input logic wd_ready,
   output logic req_valid,
@@ -152,7 +153,7 @@ module traffic_source
         next_line++;
         line_offering = 0;
       end
-      if (!line_offering && enable && next_line < write_count) begin
+      if (!line_offering && enable && !line_hold && next_line < write_count) begin
         logic [7:0] delay;
         delay = entries[write_entry[next_line]][ENTRY_LINE_DELAY_LSB+:8];
         if (delay == LINE_EARLY) begin
