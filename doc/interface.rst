@@ -403,8 +403,8 @@ has ended. SRX is held to the tCKESR of the set that the rate sequence
 loads, counted in ck_core cycles.
 
 Every request is served within 4,096 cycles of its transfer when the timing
-parameters are the reset values and the sender offers every line that its
-writes need.
+parameters are the reset values. A write whose line arrives later, and every
+later request to its bank and row, count from the line's arrival.
 
 Registers
 ---------
@@ -488,8 +488,10 @@ alike.
 
 STATUS shows the ck_core side through synchronizers, so it lags by up to four
 hclk cycles. busy is 1 from the end of the data phase of a go write until the
-ports are ready again after the sequence. loaded is 1 once the ck_core copy
-holds a timing set after the last core reset.
+end of the sequence, when the ports may be ready again. A request port then
+stays not-ready while WINDOW_DEPTH requests of its channel wait for their
+column command. loaded is 1 once the ck_core copy holds a timing set after the
+last core reset.
 
 Timing-set loads
 ----------------
