@@ -79,7 +79,7 @@
       "+test=latency +seed=1",
       "+test=backpressure +seed=1",
       "+test=binding +seed=1",
-      "+test=collisions,close_hits,refresh_force +seed=1",
+      "+test=collisions,close_hits,refresh_force,older_hit +seed=1",
       "+test=ahb +seed=1",
       "+test=resets,startup_reset,reset_wdata +seed=1",
       "+test=loads +seed=1",

@@ -1218,6 +1218,120 @@ module pinyon_sched_tb;
     case_end();
   endtask
 
+  // older hit against aged misses
+  localparam int HIT_SLOT = 24;
+  localparam int HIT_INDEX = 16'hFFF0;
+  localparam int MISS_INDEX = 16'hFFF1;
+
+  function automatic logic [31:0] older_hit_tag(input int channel, input int slot, input int index);
+    return {4'd7, 4'(channel), 8'(slot), 16'(index)};
+  endfunction
+
+  function automatic bit issued_both(input int slot, input int index);
+    return u_checker0.column_at.exists(older_hit_tag(0, slot, index))
+           && u_checker1.column_at.exists(older_hit_tag(1, slot, index));
+  endfunction
+
+  task automatic wait_issued(input int slot, input int index, input string what, output bit stuck);
+    stuck = 0;
+    for (int i = 0; !issued_both(slot, index); i++) begin
+      if (i == 3000) begin
+        fail($sformatf("older hit: %0s of the case with the miss in slot %0d never issued", what, slot));
+        stuck = 1;
+        return;
+      end
+      @(posedge drive_clk);
+    end
+  endtask
+
+  // Window slots are taken lowest first, so the requests ahead of the hit decide its slot and the
+  // miss takes the lowest slot free at its arrival. A write held without its line and reads behind
+  // it in bank 10 keep the slots below the miss, being neither hits nor counted misses. Reads of
+  // one row of bank 5 fill the slots from the miss up to HIT_SLOT and have issued before the miss
+  // is sent. The hit then waits tRCD after its ACT while the miss, in its bank, passes miss_age.
+  task automatic older_hit_case(input int slot, output bit stuck);
+    int row;
+    int held;
+    int behind;
+    row = 32'h7000 + 4 * slot;
+    held = (slot < HIT_SLOT) ? slot : HIT_SLOT;
+    behind = (slot > HIT_SLOT) ? slot - HIT_SLOT - 1 : 0;
+    case_begin($sformatf("hit in slot %0d older than an aged miss in slot %0d", HIT_SLOT, slot));
+    line_hold = '{1, 1};
+
+    // requests ahead of the miss
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < held; i++) begin
+        queue_request(c, i == 0, 10, row, i, older_hit_tag(c, slot, i), 0, 0);
+      end
+      for (int i = held; i < HIT_SLOT; i++) begin
+        queue_request(c, 0, 5, row + 1, i, older_hit_tag(c, slot, i), 0, 0);
+      end
+      queue_request(c, 0, 5, row + 2, 0, older_hit_tag(c, slot, HIT_INDEX), 0, 0);
+      for (int i = HIT_SLOT + 1; i <= HIT_SLOT + behind; i++) begin
+        queue_request(c, 0, 10, row, i, older_hit_tag(c, slot, i), 0, 0);
+      end
+    end
+    if (held < HIT_SLOT) begin
+      wait_issued(slot, HIT_SLOT - 1, "the last read of bank 5 ahead of the hit", stuck);
+      if (stuck) begin
+        return;
+      end
+    end
+
+    // miss
+    for (int c = 0; c < 2; c++) begin
+      queue_request(c, 0, 5, row + 3, 1, older_hit_tag(c, slot, MISS_INDEX), 0, 0);
+    end
+    wait_issued(slot, MISS_INDEX, "the miss", stuck);
+    if (stuck) begin
+      return;
+    end
+    line_hold = '{0, 0};
+    run_traffic(4000);
+
+    // stimulus check, the hit outlasted the miss's miss_age
+    for (int c = 0; c < 2; c++) begin
+      logic [31:0] hit;
+      logic [31:0] miss;
+      int waited;
+      hit = older_hit_tag(c, slot, HIT_INDEX);
+      miss = older_hit_tag(c, slot, MISS_INDEX);
+      waited = c ? u_checker1.column_at[hit] - u_checker1.arrival_at[miss]
+                 : u_checker0.column_at[hit] - u_checker0.arrival_at[miss];
+      if (waited < int'(file_set[0].miss_age) + 2 * PICK_LAG) begin
+        fail($sformatf("stimulus: channel %0d issued the hit %0d cycles after the miss in slot %0d arrived, miss_age %0d",
+                       c, waited, slot, file_set[0].miss_age));
+      end
+    end
+    case_end();
+  endtask
+
+  // An aged miss may close its bank only when no older hit waits anywhere in the channel. The hit
+  // sits in one window slot and the miss is placed in every other slot in turn.
+  task automatic test_older_hit();
+    timing_set_t set;
+    bit stuck;
+    start("reset", 0);
+    // tRCD holds the hit well past the miss's miss_age, and tRAS keeps any PRE of their bank until
+    // the checker takes the hit as settled, so a close request that ignores the hit is reported.
+    set = reset_set[0];
+    set.t_rcd = 8'd48;
+    set.t_ras = 8'd20;
+    set.miss_age = 8'd16;
+    set.t_refi = 16'hFFFF;
+    load_full_set(set);
+    source_enable = 1;
+    for (int slot = 0; slot < WINDOW_DEPTH; slot++) begin
+      if (slot != HIT_SLOT) begin
+        older_hit_case(slot, stuck);
+        if (stuck) begin
+          return;
+        end
+      end
+    end
+  endtask
+
   task automatic reset_now();
     #0.001;
     core_rst_n = 0;
@@ -1994,6 +2108,7 @@ module pinyon_sched_tb;
         "random": test_random();
         "refresh_force": test_refresh_force();
         "close_hits": test_close_hits();
+        "older_hit": test_older_hit();
         "startup_reset": test_startup_reset();
         "reset_wdata": test_reset_wdata();
         default: fail($sformatf("unknown test %0s", test_name));
