@@ -354,9 +354,10 @@ bound how long any request waits:
   miss_age cycles and no row hit older than that miss waits anywhere in the
   channel. Counted as the miss is only an entry that is not a write without
   its line, has no older entry to its bank and row, and whose hit flag is not
-  being set. The close request is registered, is set only for an open bank
-  and not in the cycle after its PRE, and is cleared by the bank's PRE. A bank with a close request issues no column command until it
-  has been precharged.
+  being set. The close request is registered from these causes in every
+  cycle, and its aged-miss part is set only for an open bank and not in the
+  cycle after the bank's PRE. A bank issues no column command while it has a
+  close request.
 - A bank with an open row is precharged for a miss only when no waiting
   entry hits its open row, or when it has a close request. A PRE follows the
   bank's ACT by at least the larger of tRAS and 6 cycles, and waits for the

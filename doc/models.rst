@@ -264,10 +264,10 @@ them.
    and row that arrives before the row's ACT takes the flag in the cycle
    after its predecessor issues, and one that arrives while the row is open
    has it at once.
-#. A close request is registered from registered aged-miss flags, so it
-   takes effect two cycles after its cause. Its aged-miss part is set only
-   for an open bank and not in the cycle after the bank's PRE, and it is
-   cleared by the PRE of that bank.
+#. A close request is registered in every cycle from registered aged-miss
+   flags, so it takes effect two cycles after its cause and ends two cycles
+   after it. Its aged-miss part is set only for an open bank and not in the
+   cycle after the bank's PRE.
 #. An aged miss raises the close request only when no row hit older than it
    waits anywhere in the channel. A write without its line counts neither as
    the miss nor as the older hit. An entry behind an older entry of its bank
