@@ -209,11 +209,11 @@ parent must therefore clock the neighbor's and the PHY's registers on these
 interfaces with the clock that ck_core carries in the mode (ck_hi at full
 rate, ck_lo at low rate).
 
-In run 17 (release 1.2), at SS on extracted wires, the latest ck_core
-register saw the edge 343.2 ps after the ck_hi pin (339.6 ps after ck_lo in
-low_rate), and the skew was 76.0 ps, within the limits of 350 and 80 ps
-(pinyon-sched plan, section Clock insertion budget). Release 1.1 (run 16)
-read 362.6 ps and 97.2 ps.
+In run 22, at SS on extracted wires, the latest ck_core register saw the
+edge 337.0 ps after the ck_hi pin (333.0 ps after ck_lo in low_rate), within
+the limit of 350 ps, and the skew was 82.7 ps, over the limit of 80 ps
+(pinyon-sched plan, section Clock insertion budget). Release 1.3 (runs 17
+and 18) read 343.2 ps and 76.0 ps.
 
 Modes
 -----
@@ -335,41 +335,41 @@ insertion directly.
      - source
    * - ck_core
      - full_rate
-     - 289.0
-     - 222.5
-     - 188.5
-     - run 17 sign-off, clock check
+     - 287.0
+     - 221.6
+     - 188.4
+     - run 22 sign-off, clock check
    * - ck_core
      - low_rate
-     - 287.2
-     - 221.4
-     - 187.6
-     - run 17 sign-off, clock check
+     - 284.5
+     - 220.3
+     - 187.3
+     - run 22 sign-off, clock check
    * - hclk
      - full_rate, low_rate
-     - 122.9
-     - 94.2
-     - 79.1
-     - run 17 sign-off, clock check
+     - 119.9
+     - 91.6
+     - 76.8
+     - run 22 sign-off, clock check
    * - scan_ck_core (ck_core tree)
      - scan_shift
-     - 351.7
-     - 264.9
-     - 219.3
-     - run 17 sign-off, clock check
+     - 349.9
+     - 263.6
+     - 218.6
+     - run 22 sign-off, clock check
    * - scan_hclk (hclk tree)
      - scan_shift
-     - 240.0
-     - 172.9
-     - 138.4
-     - run 17 sign-off, clock check
+     - 239.1
+     - 172.3
+     - 137.2
+     - run 22 sign-off, clock check
 
 The mean arrivals are counted from the clock pin (ck_hi or ck_lo for
-ck_core, scan_clk for the two scan trees). In run 17 the 1,424 ck_core
-port registers lay within 38.1 ps of the mean at SS (limit 53.3 ps at full
-rate; the farthest is a late one, channel 0's line ingress register
-line_write_data[2], behind one of the tree's far-register buffers) and the
-371 hclk port registers within 5.3 ps (limit 125 ps).
+ck_core, scan_clk for the two scan trees). In run 22 the 1,423 ck_core
+port registers lay within 33.4 ps of the mean at SS (limit 53.3 ps at full
+rate; the farthest is a late one, channel 0's write-data register
+phy_wdata[211]) and the 370 hclk port registers within 5.4 ps (limit
+125 ps).
 
 Power and IR drop
 -----------------
@@ -388,7 +388,7 @@ power from that run and the block's M9 straps as the sources.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 17 sign-off)
+   * - figure (run 22 sign-off)
      - full rate
      - low rate
    * - total power, TT, bench activity
@@ -398,16 +398,16 @@ power from that run and the block's M9 straps as the sources.
      - 81.5 mW
      - not measured
    * - clock network
-     - 6.8 mW
+     - 6.9 mW
      - not measured
    * - leakage
      - 1.5 mW
      - not measured
    * - static IR drop, VDD
-     - 1.51% (10.6 mV)
+     - 1.33% (9.3 mV)
      -
    * - static IR drop, VSS
-     - 1.35% (9.5 mV)
+     - 1.43% (10.0 mV)
      -
 
 All of these rest on the SRAMs' typical-only views and are estimates.
@@ -560,11 +560,12 @@ corners are SS, TT and FF.
      - compare_full_rate_<corner>.rpt
 
 The kit has one set of extraction rules, so the SPEF files of the three
-corners hold the same extraction. The views of release 1.2 (run 17) were
-built by `make handoff` from its final database, each Liberty file in a
-session with one corner loaded. Against the block's flat timing in full_rate
-without derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt of
-run 17), inputs lie within 4.3 ps, and the latest clock-to-output is 21.6 to
-25.9 ps later in the views than flat at SS, 17.0 to 18.2 ps at TT and 13.2 to
-14.1 ps at FF; release 1.1's comparison is in runs/16_far_groups.rst, release
-1.0's in runs/13_release.rst and run 12's in runs/12_views.rst.
+corners hold the same extraction. The views of run 22 were built by
+`make handoff` from its final database, each Liberty file in a session with
+one corner loaded. Against the block's flat timing in full_rate without
+derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt of run 22),
+inputs lie within 4.8 ps, and the latest clock-to-output is 22.4 to 25.6 ps
+later in the views than flat at SS, 17.0 to 18.5 ps at TT and 13.1 to 14.1 ps
+at FF; release 1.2's comparison (run 17) gave 4.3 ps and 21.6 to 25.9 ps at
+SS, release 1.1's is in runs/16_far_groups.rst, release 1.0's in
+runs/13_release.rst and run 12's in runs/12_views.rst.

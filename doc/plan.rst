@@ -437,6 +437,10 @@ against 393.7 ps for run 09's own stage, with the skew at 63.0 ps. Runs 11 and
      - 343.2 / 339.6
      - 76.0
      - u_channel1.u_window.g_entry[0].entry_row[10]
+   * - 22
+     - 337.0 / 333.0
+     - 82.7
+     - u_channel0.u_window.g_entry[29].entry_row[10]
 
 In both the latest registers sit behind a delay buffer that the builder put
 deep in the gates' tree (run 12 has seven, before the request port gates of
@@ -471,7 +475,11 @@ unchanged, so long as no register becomes later than the latest, setup and
 hold keep their margins and no clock pin of the driven net goes over 57 ps of
 slew at SS. In run 17 that took 362 steps and brought the skew from 96.7 to
 76.0 ps, the earliest register now u_channel0.u_window.g_entry[19].wait_count[5]
-at 267.3 ps. The margin on insertion is 6.8 ps and on skew 4.0 ps.
+at 267.3 ps. On run 22's layout of the mended RTL the same step took 97 steps
+and stopped at 82.7 ps: the earliest registers, the line registers of
+u_channel0.u_window.g_entry[6] at 254.3 ps, hang on a line gate and two
+buffers that were already at the slowest flavour (runs/22_scheduler_mends.rst).
+The insertion then has 13.0 ps of margin, and the skew misses by 2.7 ps.
 
 Sign-off
 --------
