@@ -231,3 +231,13 @@ reached, and overflow is the global router's.
      - router 0 after its ninth pass (1 h 24 min); sign-off routing, DRC and LVS pass
      - 60,282 synthesized, 66,861 placed
      - 22,444
+   * - 22 scheduler mends
+     - 20d3526, clean checkout and empty build folder, one uninterrupted invocation; sign-off again at 84623b7
+     - make signoff: GDS, views, whole sign-off and own checks (runs/22_scheduler_mends.rst)
+     - +26.81 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - +5.29 at FF, every mode met
+     - 0 (global route)
+     - router 0 after its eighth pass (1 h 39 min on 12 threads); sign-off routing, DRC and LVS pass
+     - 59,547 synthesized, 67,060 placed
+     - 22,444

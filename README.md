@@ -10,27 +10,31 @@ glitch-free clock switch moves the block between full rate (ck_hi,
 937.5 MHz) and low rate (ck_lo, 468.75 MHz) while both channels are in
 self-refresh.
 
-![placement by unit, run 17](runs/17_placement.png)
+![placement by unit, run 22](runs/22_placement.png)
 
-The picture is run 17's final database with the power straps hidden: the 10
+The picture is run 22's final database with the power straps hidden: the 10
 SRAMs in blue, each channel's window, selector, ingress and command encoder,
 the AHB block and the clock switch in colour (scripts/pictures.tcl; the
 congestion map and the clock tree are beside it in runs/).
 
-Sign-off passes, but the design is **not signed off**. Run 21 is one
-uninterrupted `make signoff THREADS=14` from a clean checkout of 2857f84 with
-an empty build folder: it rebuilt release 1.3's design with a routed DEF and
-final netlist byte for byte the same as runs 17 and 18, and its sign-off ended
-SIGNOFF PASS with 29 checks passing and every figure equal to theirs. Setup
-and hold are met in full_rate, low_rate and scan_shift at SS, TT and FF, every
-clock pin is within 60 ps of slew, the IR drop is 1.51%, and ck_core insertion
-(343.2 ps) and skew (76.0 ps) meet 350 and 80 in both functional modes. The
-statement of work counts a design as signed off when one `make signoff` from a
-clean checkout gives SIGNOFF PASS and the project's own checks pass, and
-accepts the work when the switch simulation passes. One own check misses: in
-the rate switch with routed delays every full-rate low phase of ck_core is
-shorter than 533 ps, and three different attempts have not met it (see Open
-items).
+Sign-off passes, but the design is **not signed off**. Run 22 lays out the
+scheduler as mended for four faults at the ports (forced refresh held off by
+row traffic, stale hit flags taken for aged misses, the startup PREA inside
+tRTP, write data left on the bus at a core reset): one uninterrupted
+`make signoff THREADS=12` from a clean checkout of 20d3526 with an empty build
+folder, then `signoff run --record` at 84623b7 on the same build, with the
+bench that tests the mends. That run ends SIGNOFF PASS with 28 checks
+passing and the record of figures renewed. Setup and hold are met in full_rate, low_rate and scan_shift at SS,
+TT and FF, every clock pin is within 60 ps of slew and the IR drop is 1.43%.
+The statement of work counts a design as signed off when one `make signoff`
+from a clean checkout gives SIGNOFF PASS and the project's own checks pass,
+and accepts the work when the switch simulation passes. Three own checks
+miss (see Open items): ck_core skew is 82.7 ps against 80, the starting
+utilization is 51.4% against 53% within 1.5 points, and the rate switch
+with routed delays did not finish at SS on run 22's netlist (phy_rate_lo
+unknown from the system reset on), where on release 1.3's netlist every
+full-rate low phase of ck_core was shorter than 533 ps after three different
+attempts.
 
 ## Status
 
@@ -39,12 +43,20 @@ to GDS, the whole sign-off in every mode at SS and FF), and closure (run 21:
 SIGNOFF PASS in every mode at SS and FF from one `make signoff` of a clean
 checkout, the project's own checks passing but for one).
 
+Landed, with its run: the scheduler mends at the ports (20d3526), each with a
+bench test that fails on release 1.3's RTL (refresh_force, close_hits,
+startup_reset, reset_wdata), laid out again and signed off in every mode and
+corner (run 22); the interface reference and the model notes stated as the
+design behaves.
+
 Open: the rate switch with routed delays (short full-rate low phases from
-the clock path's duty-cycle distortion), the one own check that misses, after
-three different attempts (runs 17, 19 and 20), so the design is not signed
-off. The sign-off command passes (run 21 and run 18 from a clean checkout,
-run 17 as release 1.2, run 16 as release 1.1); release 1.0 (run 14) ended
-SIGNOFF OPEN.
+the clock path's duty-cycle distortion on release 1.3's netlist, after three
+different attempts in runs 17, 19 and 20; on run 22's netlist the simulation
+at SS did not finish); ck_core skew on run 22's layout; the starting
+utilization of the mended RTL in the frozen outline. The design is therefore
+not signed off. The sign-off command passes (run 22 at 84623b7, run 21 and
+run 18 from a clean checkout, run 17 as release 1.2, run 16 as release 1.1);
+release 1.0 (run 14) ended SIGNOFF OPEN.
 
 Landed for closure, each with its record in runs/:
 
@@ -90,12 +102,9 @@ Landed for closure, each with its record in runs/:
 - The selector's Murphi model follows the RTL; mutant 90 is proved
   equivalent by a committed proof (`make proofs`).
 
-Figures come from run 17 (runs/17_balanced_tree.rst; flow of 0d2b0a2 to
-detailed route and of 124e439 from the ECO stage, sign-off again at e656723
-and 2dc1d14) unless the table names another run. Run 18
-(runs/18_clean_checkout.rst) and run 21 (runs/21_one_invocation.rst, one
-uninterrupted `make signoff` of a clean checkout of 2857f84) rebuilt the same
-design and gave the same figures.
+Figures come from run 22 (runs/22_scheduler_mends.rst: `make signoff` of a
+clean checkout of 20d3526, sign-off again at 84623b7 on the same build)
+unless the table names another run.
 
 ## RTL freeze
 
@@ -105,7 +114,10 @@ with 10,630 flip-flops). At 53% starting utilization the outline is a die of
 doc/plan.rst gives the derivation. One change has been made since, for review
 finding DR-17, with its reason in runs/11_dr17_wire_rc.rst; it synthesizes
 to 60,292 cells with 10,635 flip-flops. Since run 12 the floorplan takes the
-frozen outline as given rather than from the synthesized area.
+frozen outline as given rather than from the synthesized area. The
+scheduler mends of run 22 (20d3526) are the second change, with their reasons
+and tests in runs/22_scheduler_mends.rst; the RTL now synthesizes to 59,547
+cells with 10,637 flip-flops, which starts at 51.4% of the frozen core.
 
 ## Targets and results
 
@@ -114,29 +126,29 @@ rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +30.81 ps at SS, +186.22 at TT, +263.25 at FF on extracted wires; met in every mode and corner (run 16: +39.78 at SS) | run 17 sign-off, e656723 |
-| low rate | 468.75 MHz | setup met at SS, TT and FF (+226.50 ps at SS; scan_shift the same) | run 17 sign-off |
-| hold | 8 ps uncertainty, at SS and FF | met in every mode: +5.67 ps at FF, +18.77 ps at SS, +10.55 ps at TT (run 16: +2.03 at FF) | run 17 sign-off |
-| routing, DRC, LVS | no fault | router 0 after 9 passes in 1 h 20 min on 14 threads (peak 31.1 GB); sign-off routing, DRC and LVS pass | run 17 |
-| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 60,282 synthesized, 66,861 placed | run 17 sign-off |
-| SLVT share | at most 25% of cells | 10.6% of 66,861 | run 17, check_vt.py |
-| starting utilization | 53% | 52.0% of the frozen core (57.0% placed at the end) | run 13, check_floorplan.py; run 17 sign-off |
-| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 17 sign-off (goals) |
-| ck_core skew | at most 80 ps | 76.0 ps at SS in full_rate and low_rate, extracted (run 16: 97.2, run 11: 76.2) | run 17, check_clock.tcl |
-| ck_core insertion | at most 350 ps | 343.2 ps (full_rate) and 339.6 ps (low_rate) at SS, extracted (run 16: 362.6 and 358.9) | run 17, check_clock.tcl |
-| clock-pin slew | at most 60 ps | 49.9 ps at TT, u_channel0.u_window.g_entry[1].entry_row[7]; 0 of 10,637 pins over (run 16: 53.4 ps) | run 17 sign-off |
-| port skew | ck_core port registers within 5% of the period (53.3 ps) of the mean | 38.1 ps at SS (u_channel0.u_line_ingress.line_write_data[2]); hclk 5.3 ps | run 17 sign-off |
-| static IR drop | at most 3% per rail | 1.51% VDD (10.6 mV), 1.35% VSS (9.5 mV), both at the clock buffer of channel 1's line RAM 0, estimate | run 17 sign-off |
-| power | reported | 99.4 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure, 6.8 mW the clock network (estimate) | run 17 sign-off |
-| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 17 sign-off (bench) |
-| row-hit read latency | at most 6 cycles | 5 | run 17 sign-off (bench) |
-| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 968 requests, with a core reset inside a sequence | 7dfa38c, tests/run_rate_switch.py; final netlist without delays: pass, run 17 |
-| rate switch, final netlist with SDF | as above | run 17 netlist with SDF (sign-off parasitics, one corner a run): nothing lost, duplicated or reordered at SS and FF (968/969 and 969/969 requests, checkers 0 errors); every full-rate low phase under 533 ps: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop (u_channel0.u_line_ingress.released[104]) at SS, 0.529 and 0.523 ns at FF (miss, duty-cycle distortion of the clock path; no shorter pulse at a switch or a core reset; run 16: 0.524 and 0.501 ns at SS) | run 17 database, make rate-switch-delays |
-| scan shift | every chain shifts | 16 chains, no error | run 17, tests/scan_shift (models of e656723) |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 17 sign-off |
-| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | run 17 sign-off |
-| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 17 sign-off |
-| sign-off | SIGNOFF PASS in three modes at SS and FF | **SIGNOFF PASS**: 29 checks pass; not applicable: frozen, antenna, rebuilt, levels, faults | run 17, sign-off at e656723 and, with --release, at 2dc1d14 |
+| clock | 937.5 MHz (1.0667 ns) at SS with 5% OCV, 3% setup uncertainty | full_rate setup +26.81 ps at SS, +221.10 at TT, +293.34 at FF on extracted wires; met in every mode and corner (run 21: +30.81 at SS) | run 22 sign-off, 84623b7 |
+| low rate | 468.75 MHz | setup met at SS, TT and FF (+244.00 ps at SS; scan_shift the same) | run 22 sign-off |
+| hold | 8 ps uncertainty, at SS and FF | met in every mode: +5.29 ps at FF, +20.18 ps at SS, +10.90 ps at TT (run 21: +5.67 at FF) | run 22 sign-off |
+| routing, DRC, LVS | no fault | router 0 after 8 passes in 1 h 39 min on 12 threads (peak 30.1 GB); sign-off routing, DRC and LVS pass | run 22 |
+| placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 59,547 synthesized, 67,060 placed | run 22 sign-off |
+| SLVT share | at most 25% of cells | 10.9% of 67,060 | run 22, check_vt.py |
+| starting utilization | 53% | 51.4% of the frozen core, a miss of the 1.5-point window (56.7% placed at the end; runs 13 to 21: 52.0%) | run 22, check_floorplan.py; run 22 sign-off |
+| outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 22 sign-off (goals) |
+| ck_core skew | at most 80 ps | 82.7 ps at SS in full_rate and low_rate, extracted, a miss (run 21: 76.0) | run 22, check_clock.tcl |
+| ck_core insertion | at most 350 ps | 337.0 ps (full_rate) and 333.0 ps (low_rate) at SS, extracted (run 21: 343.2 and 339.6) | run 22, check_clock.tcl |
+| clock-pin slew | at most 60 ps | 52.9 ps at TT, u_channel0.u_window.g_entry[29].entry_row[7]; 0 of 10,637 pins over | run 22 sign-off |
+| port skew | ck_core port registers within 5% of the period (53.3 ps) of the mean | 33.4 ps at SS (u_channel0.u_cmd_encoder.phy_wdata[211]); hclk 5.4 ps | run 22 sign-off |
+| static IR drop | at most 3% per rail | 1.33% VDD (9.3 mV), 1.43% VSS (10.0 mV), at the clock buffers of channel 0's line RAMs 0 and 2, estimate | run 22 sign-off |
+| power | reported | 99.4 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure, 6.9 mW the clock network (estimate) | run 22 sign-off |
+| throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 22 sign-off (bench) |
+| row-hit read latency | at most 6 cycles | 5 | run 22 sign-off (bench) |
+| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 969 requests, with a core reset inside a sequence | 20d3526, tests/run_rate_switch.py; final netlist without delays: pass, run 22 |
+| rate switch, final netlist with SDF | as above | run 22 netlist with SDF: did not finish. At SS the trace shows phy_rate_lo unknown from the first cycles (system reset) on, req0_ready unknown after the reset, and the simulation was still running at 59.7 us of simulated time after an hour (the RTL run ends at 8.68 us); the cause was not found, and FF was not reached. Runs 17, 18 and 21 (release 1.3's netlist): nothing lost, duplicated or reordered at SS and FF; every full-rate low phase under 533 ps, 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF (miss, duty-cycle distortion of the clock path) | run 22 database, make rate-switch-delays; runs 17 to 21 |
+| scan shift | every chain shifts | 16 chains, no error | run 22, tests/scan_shift |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`) | run 22 sign-off |
+| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | run 22 sign-off |
+| gate simulation, equivalence | pass | gatesim, equiv and rtl pass on the final netlist | run 22 sign-off |
+| sign-off | SIGNOFF PASS in three modes at SS and FF | **SIGNOFF PASS**: 28 checks pass, record renewed by --record; not applicable: frozen, antenna, rebuilt, levels, faults | run 22, sign-off at 84623b7 and, with --release (29 checks, record passing), at 5e59666 |
 
 ## Documents
 
@@ -158,7 +170,9 @@ The test command, which CI runs, is
 It runs the reference model's tests, `signoff run signoff/pinyon_sched.toml
 --only lock,design,bench,mutants,coverage`, the rate switch on the RTL, the
 flow through global placement with its constraint and floorplan checks, and
-`signoff run --early` on the placed database. Other targets:
+`signoff run --early` on the placed database. Its flow step now fails on the
+starting utilization of the mended RTL (51.4%, see Open items); the other six
+steps pass (8b8f225, THREADS=2, empty HOME). Other targets:
 
 | target | what it does |
 |---|---|
@@ -175,6 +189,19 @@ flow through global placement with its constraint and floorplan checks, and
 | `make xcheck` | the four-state Icarus simulation after reset |
 
 Builds go to `build/`, which may be a link to a cache folder.
+
+## Scripts run by hand
+
+These ran on an earlier layout and are kept outside the build and CI. Each
+runs from a checkout of the commit named, with that run's build.
+
+| script | what it does | run, commit |
+|---|---|---|
+| scripts/clock_whatif.tcl, scripts/clock_buffers.tcl | ck_core insertion, skew, the rise-to-fall spread over the registers and clock-pin slew on a routed database with extracted wires, with or without a swap of the tree's cells | run 20 on run 18's database, 337b703 |
+| scripts/spef_pair.py, scripts/dcd_spread.py | a SPEF with each tree buffer split into an inverter pair; the spread of the rise-to-fall difference by driver at SS and FF | run 20 on run 18's database, 337b703 |
+| scripts/rc_correlation.tcl, scripts/rc_correlation.py | the flow's wire estimates against extraction, and the fit behind flow/wire_rc.tcl | run 10 on run 09's database, bb1fc0f |
+| scripts/path_excerpts.py | the worst setup and hold paths of a sign-off run as reST | run 09, 8f22221 |
+| tests/tool/vt_swap_crash.tcl | the smallest case of the tool: row on OpenROAD setup repair | any routed database; last on run 22's, see Open items |
 
 ## Tools
 
@@ -195,21 +222,24 @@ own targets that are missed or not yet measured on the routed design.
 
 | item | state |
 |---|---|
-| rate switch with delays | every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (runs 17, 18 and 21: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF). Every non-inverting cell of the path delays a falling edge 2 to 5 ps more than a rising one at SS, and the sum spreads over the registers by about 10 ps at SS and 9 ps at FF, so no correction at the root meets the bench's 2.0 ps (0.5313 ns against 0.5333 ns) at the switch output and every register. Three different attempts missed: the BUFx16f tree (run 17, +5 ps at the far flip-flop at SS); the switch as two levels of NAND2, timed on run 17's wires (the error turns to the high phases: -9.8 ps at the switch output, -1.9 to +8.1 ps over the registers) and built (run 19, stopped after its tree stage read 356.3 ps of insertion from a different placement); and the tree as inverter pairs, timed on run 18's wires (run 20: with each pair sized to its load, the registers without a clock gate come within 4.0 ps at SS and 4.2 ps at FF, but those behind the clock gates spread the whole to 7.3 ps at best against the bench's 4.0, and insertion rises to 372 to 412 ps against 350). Not tried: clock gates sized for the pairs, and a tree of fewer levels (runs/17_balanced_tree.rst, runs/19_nand_switch.rst, runs/20_inverter_tree.rst) |
-| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13, on run 14's during run 15, on run 17's after run 17 and again while run 18 ran, and on run 18's with run 20, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 in RepairSetup::setupMoveSequence after the first report of worst slack, +156.31 ps on run 17's database). An upstream change to the setup-repair move generators (OpenROAD pull request 11215, a stale endpoint path dereferenced after an earlier move commits) may be the same fault; it is not in the installed build and was not tried. `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
+| rate switch with delays | on run 22's netlist the SDF simulation at SS did not finish: phy_rate_lo is unknown in the port trace from the system reset on, and the cause was not found (runs/22_scheduler_mends.rst). On release 1.3's netlist every full-rate low phase of ck_core is under 533 ps on the final netlists, from the rise and fall delays of the clock path; the switch itself adds no shorter pulse (runs 17, 18 and 21: 0.525 ns at the switch output and 0.506 ns at the latest ungated flip-flop at SS, 0.529 and 0.523 ns at FF). Every non-inverting cell of the path delays a falling edge 2 to 5 ps more than a rising one at SS, and the sum spreads over the registers by about 10 ps at SS and 9 ps at FF, so no correction at the root meets the bench's 2.0 ps (0.5313 ns against 0.5333 ns) at the switch output and every register. Three different attempts missed: the BUFx16f tree (run 17, +5 ps at the far flip-flop at SS); the switch as two levels of NAND2, timed on run 17's wires (the error turns to the high phases: -9.8 ps at the switch output, -1.9 to +8.1 ps over the registers) and built (run 19, stopped after its tree stage read 356.3 ps of insertion from a different placement); and the tree as inverter pairs, timed on run 18's wires (run 20: with each pair sized to its load, the registers without a clock gate come within 4.0 ps at SS and 4.2 ps at FF, but those behind the clock gates spread the whole to 7.3 ps at best against the bench's 4.0, and insertion rises to 372 to 412 ps against 350). Not tried: clock gates sized for the pairs, and a tree of fewer levels (runs/17_balanced_tree.rst, runs/19_nand_switch.rst, runs/20_inverter_tree.rst) |
+| ck_core skew | 82.7 ps at SS in both functional modes on run 22's layout against 80 (insertion 337.0 and 333.0 ps, within 350). The earliest registers, u_channel0.u_window.g_entry[6].entry_line (254.3 ps from the ck_hi pin), hang on a line gate whose ICGx4 and both tree buffers the ECO stage's skew step had already slowed to the slowest threshold flavour, so its last round kept no step. A smaller gate or a delay cell there needs a patch route, which the ECO stage does not make (runs/22_scheduler_mends.rst) |
+| starting utilization | 51.4% of the frozen core against 53% within 1.5 points: the mended RTL synthesizes to 725 fewer cells than release 1.3's, and the outline is frozen, so CI's flow step fails on it (scripts/check_floorplan.py) |
+| tool: OpenROAD setup repair | the VT swap move crashes repair_timing (signal 11 in RepairSetup::setupMoveSequence) on a routed database with the SS views alone and no parasitics; tried again on run 11's routed database during run 12, on run 12's during run 13, on run 14's during run 15, on run 17's after run 17 and again while run 18 ran, on run 18's with run 20, and on run 22's, it still crashes on the installed OpenROAD 26Q2 (tests/tool/vt_swap_crash.tcl, exit 139, signal 11 in RepairSetup::setupMoveSequence after the first report of worst slack, +156.31 ps on run 17's database, +171.37 ps on run 22's). An upstream change to the setup-repair move generators (OpenROAD pull request 11215, a stale endpoint path dereferenced after an earlier move commits) may be the same fault; it is not in the installed build and was not tried. `-skip_vt_swap -skip_crit_vt_swap` avoids it, and the ECO stage swaps thresholds by its own script |
 | ECO patch route | a patch route of 64 changed nets on run 11's database covered the whole die in its first pass and left 662 faults (runs/12_closure.rst), so the ECO stage makes route-free changes only |
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
-| bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped is covered at full rate (ready only, after 400 cycles) and at low rate (every cycle: no ready, no command, the rate kept; the first command no earlier than the startup wait after hclk runs again), and not in self-refresh, where a rate sequence, which needs hclk, is under way; CI runs one seed |
-| hold margin at FF | +5.67 ps in every mode at FF in runs 17, 18 and 21 (run 16: +2.03): the ECO stage repairs only misses, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing'), so the parent should time the block's boundary flat (doc/integration.rst). A 10 ps hold margin for the ECO stage's threshold-voltage swaps, tried on run 18's database, reached only +5.99 ps, so more margin needs delay buffers and a patch route (runs/21_one_invocation.rst) |
-| ck_core port skew | 38.1 ps at SS in run 17 against 53.3 (run 16: 42.9, run 14: 28.8): the farthest port register, u_channel0.u_line_ingress.line_write_data[2], sits behind a far-register buffer of the tree |
+| bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped is covered at full rate (ready only, after 400 cycles) and at low rate (every cycle: no ready, no command, the rate kept; the first command no earlier than the startup wait after hclk runs again), and not in self-refresh, where a rate sequence, which needs hclk, is under way; CI runs one seed; the PRE check credits a close request to any aged miss that could explain it, so a PRE over a waiting hit that a wrongly raised close request causes is caught only where no aged miss waits (case B of the close test is caught by the wait bound instead); requests held by a write without its line count their wait from the line's arrival; the older-hit test reaches window slot 24 only because the window takes the lowest free slot, which the bench cannot see; the message of the hclk-stopped check in the resets test prints as a number under Verilator 5.046 (the check itself fails correctly); one run may name several tests, since the sign-off allows 12 bench runs |
+| hold margin at FF | +5.29 ps in every mode at FF in run 22 (runs 17, 18 and 21: +5.67, run 16: +2.03): the ECO stage repairs only misses, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone ('signoff help closing'), so the parent should time the block's boundary flat (doc/integration.rst). A 10 ps hold margin for the ECO stage's threshold-voltage swaps, tried on run 18's database, reached only +5.99 ps, so more margin needs delay buffers and a patch route (runs/21_one_invocation.rst) |
+| ck_core port skew | 33.4 ps at SS in run 22 against 53.3 (run 17: 38.1, run 14: 28.8): the farthest port register is u_channel0.u_cmd_encoder.phy_wdata[211] |
 | view models | the Liberty views carry no OCV and no earliest clock-to-output, so hold on block outputs must be timed flat (doc/integration.rst) |
 
 ## Releases
 
 | version | commit | run | verdict | open |
 |---|---|---|---|---|
+| 1.4 (tag v1.4) | 5e59666 | run 22: `make signoff THREADS=12` from a clean checkout of 20d3526 with an empty build folder (the scheduler mends), then `signoff run --record` at 84623b7 and `signoff run --release` at 5e59666 on the same build, with the bench that tests the mends | **SIGNOFF PASS**, 29 checks | own checks: ck_core skew 82.7 ps against 80, starting utilization 51.4%, the rate switch with routed delays (at SS unfinished, phy_rate_lo unknown) |
 | 1.3 (tag v1.3) | cd9c02f | run 18: `make signoff THREADS=14` from a clean checkout with an empty build folder (started at 35c3fcb, stopped in global route and started again at d1e2c2e with the same flow inputs), then `signoff run --release` at cd9c02f on the same build; DEF and netlists byte for byte release 1.2's | **SIGNOFF PASS**, 29 checks | own check: the rate switch with routed delays (short full-rate low phases) |
 | 1.2 (tag v1.2) | 2dc1d14 | run 17: `make route THREADS=14` at 0d2b0a2 (synthesis to scan stitching taken by content from run 16; the tree stage and both routes redone), `make signoff THREADS=14` at 124e439 on that build (the ECO stage and all after it redone), then `signoff run` at e656723 (record renewed) and `signoff run --release` at 2dc1d14 (clock_insertion pending row removed) on the same build | **SIGNOFF PASS**, 29 checks | own check: the rate switch with routed delays (short full-rate low phases) |
 | 1.1 (tag v1.1) | a27b072 | run 16: `make signoff THREADS=14` at d5e8f55 (synthesis to scan stitching taken by content from run 13; the tree stage and all after it redone), then `signoff run` at a27b072 on the same build with the stale clocks row removed from the pending list | **SIGNOFF PASS**, 29 checks | own checks: ck_core insertion 362.6 ps and skew 97.2 ps against 350 and 80, the rate switch with routed delays (short full-rate low phases) |
