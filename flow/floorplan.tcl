@@ -30,13 +30,22 @@ foreach inst [$block getInsts] {
 puts [format "cells %.1f um2, scan swap %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
 
 # The outline was fixed at RTL freeze (signoff/pinyon_sched.limits.toml, goal die_area_um2): die 128.682 x 179.550
-# um, 1.4 to 1, sized then from the synthesized area at 53% utilization. It no longer follows synthesis, whose
-# area moves with every RTL change; the utilization that the cells give inside it is printed.
+# um, 1.4 to 1. The core inside it is sized here from the measured area at the 53% starting utilization, by an
+# equal margin on every side of at least 1.08 um. The margin moves in steps of 0.54 um, two rows and ten sites,
+# so that rows and sites keep their place on the M1, M2 and M3 tracks.
 set site_width 0.054
 set row_height 0.27
-set margin 1.08
 set die_width 128.682
 set die_height 179.550
+set target_utilization 0.53
+set margin_step 0.54
+set margin_floor 1.08
+set design_area [expr {$cell_area + $scan_area + $macro_area}]
+set edge_sum [expr {$die_width + $die_height}]
+set spare [expr {$die_width * $die_height - $design_area / $target_utilization}]
+set margin [expr {($edge_sum - sqrt($edge_sum * $edge_sum - 4 * $spare)) / 4}]
+set margin [expr {max($margin_floor, round($margin / $margin_step) * $margin_step)}]
+set margin [expr {round($margin * 1000) / 1000.0}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 foreach {figure step} [list $core_width $site_width $core_height $row_height] {
