@@ -119,6 +119,13 @@ def clock_edge(clock):
     return ("negedge", match.group(1)) if match.group(1) else ("posedge", match.group(2))
 
 
+def power_up(state):
+    # silicon starts every storage cell at 0 or 1, while four-state simulation cannot clear a flop whose reset
+    # reaches it only through logic that also reads its own output (q & ~q stays x). netlist runs can start each
+    # cell at a random value instead.
+    return ["`ifdef POWER_UP_STATE", f"  initial {state} = $urandom;", "`endif"]
+
+
 def cell_model(cell, with_checks):
     name = cell.arguments[0]
     pins = [pin for pin in cell.children("pin") if pin.attributes.get("direction") in ("input", "output")]
@@ -144,6 +151,7 @@ def cell_model(cell, with_checks):
                    or pin.attributes.get("clock_gate_test_pin") == "true"]
         gated = next(pin.arguments[0] for pin in pins if pin.attributes.get("clock_gate_out_pin") == "true")
         lines.append("  reg enable_latch;")
+        lines += power_up("enable_latch")
         lines.append(f"  always @({clock} or {' or '.join(enables)}) if (!{clock}) enable_latch <= {' | '.join(enables)};")
         lines.append(f"  assign {gated} = {clock} & enable_latch;")
 
@@ -153,6 +161,7 @@ def cell_model(cell, with_checks):
         values = storage.attributes
         names |= {state, inverted}
         lines.append(f"  reg {state};")
+        lines += power_up(state)
         functions = " ".join(pin.attributes.get("function", "") for pin in pins)
         if inverted in WORD.findall(functions):
             lines.append(f"  wire {inverted} = ~{state};")

@@ -298,8 +298,8 @@ def delay_run(arguments, build):
     trace = build / "rate_switch.trace"
     files = [str(build / "cells_sdf.v"), str(build / "netlist.v")] + SRAM_MODELS + \
         ["rtl/pinyon_pkg.sv", "tb/bench_pkg.sv", "tb/traffic_source.sv", "tests/rate_switch_tb.sv"]
-    status, _ = run(["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-DTRACE", f'-DSDF_FILE="{sdf}"',
-                     f"-DCK_CORE={switch}", f"-DCK_FAR={far}", "-s", "rate_switch_tb", "-o",
+    status, _ = run(["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-DTRACE", "-DPOWER_UP_STATE",
+                     f'-DSDF_FILE="{sdf}"', f"-DCK_CORE={switch}", f"-DCK_FAR={far}", "-s", "rate_switch_tb", "-o",
                      str(build / "rate_switch.vvp")] + files, build / "compile.log", 1800)
     if status != 0:
         print("\n".join([line for line in (build / "compile.log").read_text().splitlines()
