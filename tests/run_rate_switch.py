@@ -14,6 +14,8 @@ SRAM_MODELS = ["tb/sram/fakeregfile_64x64.sv", "tb/sram/fakeregfile_128x64.sv"]
 BENCH = ["tb/bench_pkg.sv", "tb/channel_checker.sv", "tb/traffic_source.sv", "tb/ahb_master.sv",
          "tests/rate_switch_tb.sv"]
 PERIOD_NS = "1.066667"
+# rclk to rdata_out of both fakeregfile views, which are typical only and give it at every corner
+SRAM_READ_DELAY_NS = "0.218"
 
 
 def fail(message):
@@ -299,7 +301,7 @@ def delay_run(arguments, build):
     files = [str(build / "cells_sdf.v"), str(build / "netlist.v")] + SRAM_MODELS + \
         ["rtl/pinyon_pkg.sv", "tb/bench_pkg.sv", "tb/traffic_source.sv", "tests/rate_switch_tb.sv"]
     status, _ = run(["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-DTRACE", "-DPOWER_UP_STATE",
-                     f'-DSDF_FILE="{sdf}"', f"-DCK_CORE={switch}", f"-DCK_FAR={far}", "-s", "rate_switch_tb", "-o",
+                     f"-DSRAM_READ_DELAY={SRAM_READ_DELAY_NS}", f'-DSDF_FILE="{sdf}"', f"-DCK_CORE={switch}", f"-DCK_FAR={far}", "-s", "rate_switch_tb", "-o",
                      str(build / "rate_switch.vvp")] + files, build / "compile.log", 1800)
     if status != 0:
         print("\n".join([line for line in (build / "compile.log").read_text().splitlines()

@@ -10,6 +10,7 @@ module fakeregfile_64x64 (
   input  logic [63:0] wmask_in
 );
 
+  logic [63:0] read_word;
   logic [63:0] memory [64];
 
   always_ff @(posedge wclk) begin
@@ -22,11 +23,19 @@ module fakeregfile_64x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
-        rdata_out <= 'x;
+        read_word <= 'x;
       end else begin
-        rdata_out <= memory[raddr_in];
+        read_word <= memory[raddr_in];
       end
     end
   end
+
+  // Netlist runs with delays give the read data the view's clock-to-output (SRAM_READ_DELAY, in ns): without
+  // it the word changes at rclk, and a load whose clock arrives later takes the next word.
+`ifdef SRAM_READ_DELAY
+  assign #(`SRAM_READ_DELAY) rdata_out = read_word;
+`else
+  assign rdata_out = read_word;
+`endif
 
 endmodule
