@@ -492,6 +492,76 @@ foreach corner {ff ss} {
   }
 }
 
+# Hold on a path with no cell between two registers. Run 23's scan chain joined
+# u_channel1.u_window.g_entry[0].entry_write to the SI of u_channel1.u_window.line_ready[19], whose clock
+# arrives 95 ps later at FF (-13.07 ps), and the step above swaps no flip-flop. The launch side is made slower:
+# the buffer and the gate above the launching register, then the register itself, a flavour step at a time. A
+# step is kept when the endpoint gains, when no register becomes later than the latest one was, when the clock
+# slew stays under the limit of the skew step, and when setup at SS and hold at both corners stay at or above
+# the smaller of their figure before the step and the margins.
+proc launch_swap {inst_name end} {
+  global db setup_keep hold_target swaps clock_slew_limit
+  set inst [db_inst $inst_name]
+  if {$inst eq "NULL" || [$inst isFixed]} { return 0 }
+  set master [$inst getMaster]
+  set parts [flavour [$master getName]]
+  if {$parts eq ""} { return 0 }
+  lassign $parts stem vt
+  set next [dict get {SL L L R R {}} $vt]
+  if {$next eq ""} { return 0 }
+  set target [$db findMaster $stem$next]
+  if {$target eq "NULL"} { return 0 }
+  set latest [lindex [core_arrivals] end 0]
+  set end_before [endpoint_slack $end min]
+  lassign [global_slacks] setup_before hold_ff_before hold_ss_before
+  $inst swapMaster $target
+  set end_after [endpoint_slack $end min]
+  lassign [global_slacks] setup_after hold_ff_after hold_ss_after
+  set new_latest [lindex [core_arrivals] end 0]
+  set slew [max_slew [get_pins -of_objects [get_nets -of_objects [output_pins $inst_name]]]]
+  set clock_cell [regexp {^(BUF|ICG|HB)} [$master getName]]
+  set ok [expr {$end_after > $end_before && $new_latest <= $latest + 0.01 \
+    && (!$clock_cell || $slew <= $clock_slew_limit) \
+    && $setup_after >= min($setup_keep, $setup_before) \
+    && $hold_ff_after >= min($hold_target, $hold_ff_before) \
+    && $hold_ss_after >= min($hold_target, $hold_ss_before)}]
+  if {!$ok} {
+    puts [format "hold: %s to %s undone: endpoint %.2f (%.2f), latest %.2f (%.2f), setup ss %.2f (%.2f), hold ff %.2f (%.2f), hold ss %.2f (%.2f)" \
+      $inst_name $next $end_after $end_before $new_latest $latest $setup_after $setup_before $hold_ff_after $hold_ff_before $hold_ss_after $hold_ss_before]
+    $inst swapMaster $master
+    return 0
+  }
+  incr swaps
+  puts [format "hold: %s %s -> %s, endpoint %.2f ps" $inst_name [$master getName] [$target getName] $end_after]
+  return 1
+}
+
+foreach corner {ff ss} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path_end endpoint]]
+    set launch_cell [get_cells -of_objects [get_property $path_end startpoint]]
+    set launch [get_full_name $launch_cell]
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $launch_cell] {
+      if {[string match */CLK [get_full_name $pin]]} { set clock_pin $pin }
+    }
+    if {$clock_pin eq ""} continue
+    set candidates {}
+    set candidate [clock_driver $clock_pin]
+    for {set level 0} {$level < 2 && $candidate ne ""} {incr level} {
+      lappend candidates $candidate
+      set input [clock_input $candidate]
+      set candidate [expr {$input eq "" ? "" : [clock_driver $input]}]
+    }
+    lappend candidates $launch
+    foreach candidate $candidates {
+      while {[endpoint_slack $end min] < $hold_target && [launch_swap $candidate $end]} {}
+    }
+    puts [format "hold at %s from the launch side: %s %.2f ps" $corner $end [endpoint_slack $end min]]
+  }
+}
+
 # setup: the failing endpoints at SS, each cell of the path made faster a step at a time
 for {set round 0} {$round < 4} {incr round} {
   set paths [failing_paths max ss 0]
