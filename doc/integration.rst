@@ -13,7 +13,8 @@ figures are estimates, because the SRAM views are typical only.
 Outline
 -------
 
-The outline was fixed at RTL freeze (pinyon-sched plan, section RTL freeze).
+The die was fixed at RTL freeze, and the core inside it is sized from
+synthesis (pinyon-sched plan, section RTL freeze). The core below is run 23's.
 Coordinates are in um from the south-west corner of the die.
 
 .. list-table::
@@ -28,9 +29,9 @@ Coordinates are in um from the south-west corner of the die.
      - 179.550
      - 0, 0
    * - core
-     - 126.522
-     - 177.390
-     - 1.08, 1.08
+     - 124.362
+     - 175.230
+     - 2.16, 2.16
 
 Signal pins
 -----------

@@ -245,7 +245,7 @@ RTL freeze
 The RTL is frozen at commit b0496aa with WINDOW_DEPTH 32. Its synthesis gives
 61,996 cells with 10,630 flip-flops and 8,383.3 um2 of standard cells. With the scan
 swap (773.5 um2) and the macros (2,715.3 um2) at 53% starting utilization,
-the outline is:
+the die is:
 
 .. list-table::
    :header-rows: 1
@@ -256,13 +256,15 @@ the outline is:
    * - die
      - 128.682
      - 179.550
-   * - core
-     - 126.522
-     - 177.390
 
-The core is 1.40 times as tall as it is wide and starts at 52.9%. A later RTL
-change needs a reason from a report, a review or a failing test, recorded in
-runs/.
+The die is 1.40 times as tall as it is wide. The core inside it is not
+frozen. The floorplan script sizes it from the current synthesis, the scan
+swap and the macros at 53% by an equal margin on every side, in steps of
+0.54 um (two rows and ten sites, so that rows and sites keep their place on
+the M1 to M3 tracks) and never under 1.08 um. The RTL of run 23 gives
+11,539 um2 in all, a margin of 2.16 um, a core of 124.362 x 175.230 um and a
+start at 53.0%. A later RTL change needs a reason from a report, a review or
+a failing test, recorded in runs/.
 
 Floorplan
 ---------
