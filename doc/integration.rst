@@ -210,11 +210,10 @@ parent must therefore clock the neighbor's and the PHY's registers on these
 interfaces with the clock that ck_core carries in the mode (ck_hi at full
 rate, ck_lo at low rate).
 
-In run 22, at SS on extracted wires, the latest ck_core register saw the
-edge 337.0 ps after the ck_hi pin (333.0 ps after ck_lo in low_rate), within
-the limit of 350 ps, and the skew was 82.7 ps, over the limit of 80 ps
-(pinyon-sched plan, section Clock insertion budget). Release 1.3 (runs 17
-and 18) read 343.2 ps and 76.0 ps.
+In run 23, at SS on extracted wires, the latest ck_core register saw the
+edge 332.9 ps after the ck_hi pin (330.7 ps after ck_lo in low_rate), within
+the limit of 350 ps, and the skew was 71.8 ps, within the limit of 80 ps
+(pinyon-sched plan, section Clock insertion budget).
 
 Modes
 -----
@@ -336,40 +335,40 @@ insertion directly.
      - source
    * - ck_core
      - full_rate
-     - 287.0
-     - 221.6
-     - 188.4
-     - run 22 sign-off, clock check
+     - 288.3
+     - 222.7
+     - 189.4
+     - run 23 sign-off, clock check
    * - ck_core
      - low_rate
-     - 284.5
-     - 220.3
-     - 187.3
-     - run 22 sign-off, clock check
+     - 287.6
+     - 222.5
+     - 189.4
+     - run 23 sign-off, clock check
    * - hclk
      - full_rate, low_rate
-     - 119.9
-     - 91.6
-     - 76.8
-     - run 22 sign-off, clock check
+     - 113.9
+     - 87.4
+     - 73.4
+     - run 23 sign-off, clock check
    * - scan_ck_core (ck_core tree)
      - scan_shift
-     - 349.9
-     - 263.6
-     - 218.6
-     - run 22 sign-off, clock check
+     - 323.9
+     - 242.9
+     - 199.6
+     - run 23 sign-off, clock check
    * - scan_hclk (hclk tree)
      - scan_shift
-     - 239.1
-     - 172.3
-     - 137.2
-     - run 22 sign-off, clock check
+     - 221.8
+     - 160.6
+     - 126.8
+     - run 23 sign-off, clock check
 
 The mean arrivals are counted from the clock pin (ck_hi or ck_lo for
-ck_core, scan_clk for the two scan trees). In run 22 the 1,423 ck_core
-port registers lay within 33.4 ps of the mean at SS (limit 53.3 ps at full
-rate; the farthest is a late one, channel 0's write-data register
-phy_wdata[211]) and the 370 hclk port registers within 5.4 ps (limit
+ck_core, scan_clk for the two scan trees). In run 23 the 1,421 ck_core
+port registers lay within 42.9 ps of the mean at SS (limit 53.3 ps at full
+rate; the farthest is a late one, channel 1's request-queue register
+queue_write_data[10]) and the 370 hclk port registers within 5.9 ps (limit
 125 ps).
 
 Power and IR drop
@@ -389,26 +388,26 @@ power from that run and the block's M9 straps as the sources.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 22 sign-off)
+   * - figure (run 23 sign-off)
      - full rate
      - low rate
    * - total power, TT, bench activity
-     - 99.4 mW
+     - 99.5 mW
      - not measured
    * - SRAMs' share (their views' stated power)
      - 81.5 mW
      - not measured
    * - clock network
-     - 6.9 mW
+     - 7.0 mW
      - not measured
    * - leakage
      - 1.5 mW
      - not measured
    * - static IR drop, VDD
-     - 1.33% (9.3 mV)
+     - 1.05% (7.4 mV)
      -
    * - static IR drop, VSS
-     - 1.43% (10.0 mV)
+     - 0.94% (6.6 mV)
      -
 
 All of these rest on the SRAMs' typical-only views and are estimates.
@@ -561,12 +560,12 @@ corners are SS, TT and FF.
      - compare_full_rate_<corner>.rpt
 
 The kit has one set of extraction rules, so the SPEF files of the three
-corners hold the same extraction. The views of run 22 were built by
+corners hold the same extraction. The views of run 23 were built by
 `make handoff` from its final database, each Liberty file in a session with
 one corner loaded. Against the block's flat timing in full_rate without
-derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt of run 22),
-inputs lie within 4.8 ps, and the latest clock-to-output is 22.4 to 25.6 ps
-later in the views than flat at SS, 17.0 to 18.5 ps at TT and 13.1 to 14.1 ps
-at FF; release 1.2's comparison (run 17) gave 4.3 ps and 21.6 to 25.9 ps at
+derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt of run 23),
+inputs lie within 3.4 ps, and the latest clock-to-output is 20.7 to 25.0 ps
+later in the views than flat at SS, 17.1 to 18.1 ps at TT and 12.6 to 14.0 ps
+at FF; run 22's comparison gave 4.8 ps and 22.4 to 25.6 ps at SS, release 1.2's (run 17) gave 4.3 ps and 21.6 to 25.9 ps at
 SS, release 1.1's is in runs/16_far_groups.rst, release 1.0's in
 runs/13_release.rst and run 12's in runs/12_views.rst.

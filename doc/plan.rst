@@ -477,11 +477,13 @@ unchanged, so long as no register becomes later than the latest, setup and
 hold keep their margins and no clock pin of the driven net goes over 57 ps of
 slew at SS. In run 17 that took 362 steps and brought the skew from 96.7 to
 76.0 ps, the earliest register now u_channel0.u_window.g_entry[19].wait_count[5]
-at 267.3 ps. On run 22's layout of the mended RTL the same step took 97 steps
-and stopped at 82.7 ps: the earliest registers, the line registers of
-u_channel0.u_window.g_entry[6] at 254.3 ps, hang on a line gate and two
-buffers that were already at the slowest flavour (runs/22_scheduler_mends.rst).
-The insertion then has 13.0 ps of margin, and the skew misses by 2.7 ps.
+at 267.3 ps. On run 23's layout of the mended RTL the same step took 12 steps
+and brought the skew from 86.3 to 71.8 ps (the ECO stage's figures, with the
+board's driver), and scripts/check_clock.tcl reads 71.8 ps with the latest
+register at 332.9 ps (runs/23_core_margin.rst). The insertion then has
+17.1 ps of margin and the skew 8.2 ps. The step can stop short where the
+early registers' buffers and gate are already at the slowest flavour, as on
+run 22's layout (82.7 ps, runs/22_scheduler_mends.rst).
 
 Sign-off
 --------

@@ -241,3 +241,13 @@ reached, and overflow is the global router's.
      - router 0 after its eighth pass (1 h 39 min on 12 threads); sign-off routing, DRC and LVS pass
      - 59,547 synthesized, 67,060 placed
      - 22,444
+   * - 23 core sized from synthesis
+     - 78b6d46, clean checkout and empty build folder, to detailed route; ECO stage and GDS redone at de54744; sign-off at 6eba9ef and 521091c
+     - make signoff to its sign-off, which failed one hold path and was stopped; make eco gds, views, sign-off and own checks (runs/23_core_margin.rst)
+     - +25.66 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - +4.37 at FF, every mode met
+     - 0 (global route)
+     - router 0 after its seventh pass (1 h 31 min on 12 threads); sign-off routing, DRC and LVS pass
+     - 59,547 synthesized, 67,286 placed
+     - 21,792
