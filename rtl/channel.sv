@@ -52,6 +52,7 @@ module channel #(
   logic [WINDOW_DEPTH-1:0] hit;
   logic [WINDOW_DEPTH-1:0] hit_soon;
   logic [WINDOW_DEPTH-1:0] has_pred;
+  logic [WINDOW_DEPTH-1:0] released;
   logic [WINDOW_DEPTH-1:0] is_write;
   logic [WINDOW_DEPTH-1:0] line_ready;
   logic [WINDOW_DEPTH-1:0] aged;
@@ -196,6 +197,7 @@ module channel #(
     .hit(hit),
     .hit_soon(hit_soon),
     .has_pred(has_pred),
+    .released(released),
     .is_write(is_write),
     .line_ready(line_ready),
     .aged(aged),
@@ -263,6 +265,7 @@ module channel #(
     .hit(hit),
     .hit_soon(hit_soon),
     .has_pred(has_pred),
+    .released(released),
     .is_write(is_write),
     .line_ready(line_ready),
     .aged(aged),

@@ -99,8 +99,10 @@ module refresh_ctrl (
     end
   end
 
-  // a core reset can fall just after an SRX, ACT, RD, WR or REFPB reached the pins, so the first PREA after
-  // the load waits the largest of tXS, tRAS, tRTP, tWR and tRFCpb.
+  // a core reset can fall just after an SRX, ACT, RD, WR or REFPB reached the pins, and it clears the bank
+  // state's spacing timers, so the first PREA after the load waits the largest of tXS, tRAS, tRTP, tWR and
+  // tRFCpb (its own rules) and of tRRD, tFAW, tCCD_L, tCCD_S, tRTW and tWTR (those of the first ACT and
+  // column command, which follow the PREA).
   always_ff @(posedge clk) begin
     if (rst) begin
       loaded <= 1'b0;
@@ -115,6 +117,12 @@ module refresh_ctrl (
     if (cfg.t_rtp > startup_wait) startup_wait = cfg.t_rtp;
     if (cfg.t_wr > startup_wait) startup_wait = cfg.t_wr;
     if (cfg.t_rfcpb > startup_wait) startup_wait = cfg.t_rfcpb;
+    if (cfg.t_rrd > startup_wait) startup_wait = cfg.t_rrd;
+    if (cfg.t_faw > startup_wait) startup_wait = cfg.t_faw;
+    if (cfg.t_ccd_l > startup_wait) startup_wait = cfg.t_ccd_l;
+    if (cfg.t_ccd_s > startup_wait) startup_wait = cfg.t_ccd_s;
+    if (cfg.t_rtw > startup_wait) startup_wait = cfg.t_rtw;
+    if (cfg.t_wtr > startup_wait) startup_wait = cfg.t_wtr;
   end
 
   // tRP after PREA and tXS after SRX, counted from the decision cycle. the pin pipeline delays every later command by the same three cycles.

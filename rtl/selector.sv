@@ -9,6 +9,7 @@ module selector #(
   input  logic [DEPTH-1:0] hit,
   input  logic [DEPTH-1:0] hit_soon,
   input  logic [DEPTH-1:0] has_pred,
+  input  logic [DEPTH-1:0] released,
   input  logic [DEPTH-1:0] is_write,
   input  logic [DEPTH-1:0] line_ready,
   input  logic [DEPTH-1:0] aged,
@@ -207,8 +208,10 @@ module selector #(
     assign aged_close[b] = bank_open[b] & ~closing_q[b] & (|(member & aged_miss));
   end
 
-  // aged misses with no older waiting hit in the channel
-  assign counted_hit = valid & hit_soon & counted;
+  // aged misses with no older waiting hit in the channel. the older hit is an entry that can issue: not a write
+  // without its line, and with no older entry of its bank and row still waiting (released covers the cycle in
+  // which its predecessor's column command lets it go)
+  assign counted_hit = valid & hit_soon & counted & (~has_pred | released);
 
   oldest_select #(.DEPTH(DEPTH)) u_hit_age (
     .candidate(counted_hit),

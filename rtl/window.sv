@@ -34,6 +34,7 @@ module window #(
   output logic [DEPTH-1:0] hit,
   output logic [DEPTH-1:0] hit_soon,
   output logic [DEPTH-1:0] has_pred,
+  output logic [DEPTH-1:0] released,
   output logic [DEPTH-1:0] is_write,
   output logic [DEPTH-1:0] line_ready,
   output logic [DEPTH-1:0] aged,
@@ -56,7 +57,6 @@ module window #(
   logic [DEPTH-1:0] match;
   logic [15:0] incoming_bank_onehot;
   logic incoming_follows;
-  logic [DEPTH-1:0] released;
   logic [15:0] alloc_bank_onehot;
   logic alloc_has_pred;
   logic [ID_BITS-1:0] match_id;
