@@ -332,7 +332,8 @@ interval adds one owed refresh. Each REFPB pays one, and REFPBs go to banks
 bank 0 after a core reset. SRE clears the owed count. The owed count never
 exceeds the postponement limit plus one: at the limit, the bank that is next
 in turn is closed and refreshed ahead of other traffic to it. Once that bank
-is closed, no ACT or PRE to another bank issues until its REFPB.
+is closed, no ACT or PRE to another bank issues until its REFPB, except in the
+cycle after the bank's PRE.
 
 Latency and throughput
 ----------------------
@@ -368,7 +369,7 @@ bound how long any request waits:
   one in its row (the row of that entry), PRE for a miss, and an
   opportunistic REFPB when the bank next in turn is closed and no waiting
   entry needs it. While a forced REFPB waits with its bank closed, no ACT or
-  PRE is chosen.
+  PRE is chosen, except in the cycle after the bank's PRE.
 - A column command goes to the oldest entry that hits, is of the current
   direction, has its line if it is a write, has no older entry to the same
   bank and row, and whose bank meets its timing and has no close request.

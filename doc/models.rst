@@ -279,7 +279,8 @@ them.
 #. Row commands are chosen in this order: REFPB to the bank next in turn when
    it is closed and a refresh is owed, PRE for a close request, ACT for the
    oldest entry whose bank is closed, PRE for the oldest miss. While a forced
-   REFPB waits with its bank closed, no ACT or PRE is chosen.
+   REFPB waits with its bank closed, no ACT or PRE is chosen, except in the
+   cycle after the bank's PRE.
 #. ACT opens the row of the oldest entry of the bank, passing over writes
    without their line and the entries behind them in their row.
 #. A column command goes to the oldest entry that hits, is of the current
