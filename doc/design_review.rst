@@ -93,7 +93,7 @@ otherwise. Bench runs are named by their +test argument.
    * - DR-16
      - Two requests to different rows of one bank have both waited past miss_age. Each raises the close request while the other's row is open, so the bank is closed again before either column command issues, for ever.
      - high
-     - An aged miss raises the close request only when no older row hit waits in the channel, so the older request's hit issues first (a write without its line is not counted as the miss). The Murphi selector model checks the same rule with the RTL's decision pipeline.
+     - An aged miss raises the close request only when no older row hit waits in the channel, so the older request's hit issues first (a write without its line is not counted as the miss, and neither it nor an entry held behind an older entry of its row counts as the older hit). The Murphi selector model checks the same rule with the RTL's decision pipeline.
      - bench collisions (two aged misses); selector model counterexample
    * - DR-17
      - A core reset alone at low rate sends PREA at full rate to a DRAM that is still set for low rate and not in self-refresh. A core reset during a rate sequence forgets that the DRAM is in self-refresh.
@@ -118,7 +118,7 @@ otherwise. Bench runs are named by their +test argument.
    * - DR-21
      - A core reset that starts just after an SRX has reached the pins (step 5 towards full rate, or between the SRX and the PREA of a wake) finds the channel out of self-refresh, so its startup PREA leaves as soon as the set is loaded. With the reset values and a 34.2 ns reset the PREA comes 52.2 ns after the SRX, where tXS is 68.3 ns. The DRAM timing rules give PREA no tXS, and the bench checks it only for an SRX after the reset, with tXS of 12 cycles in the steps set. About 49 ns is all that separates an ACT or WR before the reset from the startup PREA (tRAS, tWR), and a REFPB before the reset leaves only a few ns over tRFCpb at the first ACT, so larger programmed values fail the same way.
      - medium
-     - Fixed in the RTL. After the load, the startup PREA of a channel that is not in self-refresh waits the largest of tXS, tRAS, tRTP, tWR and tRFCpb of the loaded set (refresh_ctrl), and the DRAM timing rules give PREA from SRX at least tXS. The checker keeping the SRX, ACT, WR and REFPB times across a core reset is open.
+     - Fixed in the RTL. After the load, the startup PREA of a channel that is not in self-refresh waits the largest of tXS, tRAS, tRTP, tWR, tRFCpb, tRRD, tFAW, tCCD_L, tCCD_S, tRTW and tWTR of the loaded set (refresh_ctrl), and the DRAM timing rules give PREA from SRX at least tXS. The checker keeping the SRX, ACT, WR and REFPB times across a core reset is open.
      - bench resets with the reset-value set in place of the steps set (PREA 52.2 and 53.3 ns after SRX, all 8 seeds tried)
    * - DR-22
      - The crossing from system_reset_hi (ck_hi) into u_system_reset_sync (ck_core) has its bound and hold exception in the full_rate and low_rate constraints but not in scan_shift, where ck_hi and scan_ck_core are both defined. There it is timed as a synchronous transfer at the closest pair of edges (133 ps for setup), and hold repair pads it against the insertion of the ck_core tree.

@@ -355,7 +355,9 @@ bound how long any request waits:
   miss_age cycles and no row hit older than that miss waits anywhere in the
   channel. Counted as the miss is only an entry that is not a write without
   its line, has no older entry to its bank and row, and whose hit flag is not
-  being set. The close request is registered from these causes in every
+  being set. Counted as the older hit is only an entry that is not a write
+  without its line and has no older entry to its bank and row still waiting.
+  The close request is registered from these causes in every
   cycle, and its aged-miss part is set only for an open bank and not in the
   cycle after the bank's PRE. A bank issues no column command while it has a
   close request.
@@ -580,8 +582,10 @@ reset the ck_core side loads the set of the rate in use. Then each channel
 that was in self-refresh issues SRX, no earlier than tCKESR after the reset
 ends, and issues PREA tXS + 1 cycles after the SRX. Every other channel
 issues PREA as its first command, no earlier than the largest of tXS, tRAS,
-tRTP, tWR and tRFCpb after the load, since the reset can fall just after an
-SRX, ACT, RD, WR or REFPB has reached the pins. reqN_ready and wdN_ready of
+tRTP, tWR, tRFCpb, tRRD, tFAW, tCCD_L, tCCD_S, tRTW and tWTR after the load,
+since the reset can fall just after an SRX, ACT, RD, WR or REFPB has reached
+the pins, and the first ACT and column command after the PREA are spaced from
+those commands too. reqN_ready and wdN_ready of
 both channels stay 0 during the reset and until tRP has passed after the
 PREAs of both channels. In the cycle in which core_rst_n falls and up to
 three cycles after it, the ports may still take transfers, which the reset

@@ -65,7 +65,8 @@ The pipeline follows the RTL cycle by cycle:
   that misses, is not a write without its line, has no predecessor, is not
   taking its hit flag (from a predecessor's column command or from last
   cycle's ACT), has waited miss_age cycles, and has no older row hit in the
-  channel that is not a write without its line.
+  channel that is neither a write without its line nor behind an older entry
+  of its bank and row that still waits.
 - The reads and writes waiting include the column command of the last cycle,
   because their counters take it a cycle late.
 - A PRE follows its bank's ACT by at least 6 cycles, the floor that the RTL
@@ -97,7 +98,11 @@ The model checks the following:
 
 Murphi checks safety only, so the bounded wait is an invariant on a counter.
 The neighbor must deliver a write's line within 2 cycles of its request,
-which stands in for a neighbor that offers every line.
+which stands in for a neighbor that offers every line. No aged miss can
+then be younger than a write still without its line, so the model never
+reaches the case of an older hit held behind such a write. The model
+without that part of the older-hit rule passed with the same 2,568,731
+states (run 22). The bench's lineless_hit test covers the case.
 
 The model leaves out refresh (the forced and opportunistic REFPB and the
 refresh close request), because with refresh the model ran past five
@@ -112,7 +117,7 @@ collide.
 Results
 -------
 
-The figures below are from one run of ``make model`` (run 22) with rumur v2025.02.02
+The figures below are from one run of ``make model`` (run 24's model) with rumur v2025.02.02
 (the Debian package), options ``--threads 2 --pack-state off
 --deadlock-detection stuck``, and the generated C compiled with ``-O2
 -mcx16``. A failing run stops at its first counterexample, and its state
@@ -130,37 +135,37 @@ count changes from run to run because the two threads search in parallel.
      -
      - pass
      - 190,662
-     - 1 s
+     - 2 s
    * - messages_no_line_index
      - line index held by the entry
      - WR carries the line of another write
-     - 14,907
+     - 14,106
      - below 1 s
    * - messages_no_ready_drop
      - ready low during the rate sequence
      - line transferred while ck_core is stopped
-     - 1,152
+     - 962
      - below 1 s
    * - selector
      -
      - pass
      - 2,568,731
-     - 176 s
+     - 197 s
    * - selector_no_forward
      - hit flag forwarded from the registered row decision
      - hit flag does not match open row
-     - 428,915
-     - 17 s
+     - 420,139
+     - 20 s
    * - selector_any_aged_close
      - no older hit in the channel for the aged close request
      - bounded wait exceeded
-     - 3,013,992
-     - 180 s
+     - 3,046,987
+     - 220 s
    * - selector_no_dir_hold
      - dir_hold
      - bounded wait exceeded
-     - 1,413,536
-     - 82 s
+     - 1,212,738
+     - 84 s
 
 The bound of 23 cycles was checked only as a limit that passes. Whether a
 lower limit also holds under the new pipeline was not run.
@@ -271,8 +276,9 @@ them.
 #. An aged miss raises the close request only when no row hit older than it
    waits anywhere in the channel. A write without its line counts neither as
    the miss nor as the older hit. An entry behind an older entry of its bank
-   and row, and an entry whose hit flag is being set, are not counted as the
-   miss.
+   and row that still waits is not counted as the older hit, since it cannot
+   issue. An entry behind an older entry of its bank and row, and an entry
+   whose hit flag is being set, are not counted as the miss.
 #. A bank is precharged for a miss only when no entry has its hit flag set
    for that bank. A write without its line counts as a hit, so it holds the
    bank open until the close request.

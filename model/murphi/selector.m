@@ -25,6 +25,7 @@ const
 
   FORWARD_HIT : true;
   OLDER_HIT_CLOSE : true;
+  FREE_OLDER_HIT : true;
 
 type
   bank_t : scalarset(BANKS);
@@ -193,7 +194,8 @@ begin
   return row_q.command = ACT & row_q.bank = entry[i].bank & row_q.row = entry[i].row & !entry[i].pred;
 end;
 
--- aged miss with no older counted hit anywhere in the window
+-- aged miss with no older counted hit anywhere in the window. the older hit must be free to issue:
+-- not a write without its line, and no older entry of its bank and row still waiting
 function aged_miss(i : index_t) : boolean;
 begin
   if i >= fill | hit_soon(i) | entry[i].pred | act_marking(i) | !counted(i) | entry[i].age < MISS_AGE then
@@ -201,7 +203,7 @@ begin
   end;
   if OLDER_HIT_CLOSE then
     for j : index_t do
-      if j < i & hit_soon(j) & counted(j) then
+      if j < i & hit_soon(j) & counted(j) & (!FREE_OLDER_HIT | !entry[j].pred | released(j)) then
         return false;
       end;
     end;
