@@ -111,19 +111,14 @@ module refresh_ctrl (
     end
   end
 
-  always_comb begin
-    startup_wait = cfg.t_xs;
-    if (cfg.t_ras > startup_wait) startup_wait = cfg.t_ras;
-    if (cfg.t_rtp > startup_wait) startup_wait = cfg.t_rtp;
-    if (cfg.t_wr > startup_wait) startup_wait = cfg.t_wr;
-    if (cfg.t_rfcpb > startup_wait) startup_wait = cfg.t_rfcpb;
-    if (cfg.t_rrd > startup_wait) startup_wait = cfg.t_rrd;
-    if (cfg.t_faw > startup_wait) startup_wait = cfg.t_faw;
-    if (cfg.t_ccd_l > startup_wait) startup_wait = cfg.t_ccd_l;
-    if (cfg.t_ccd_s > startup_wait) startup_wait = cfg.t_ccd_s;
-    if (cfg.t_rtw > startup_wait) startup_wait = cfg.t_rtw;
-    if (cfg.t_wtr > startup_wait) startup_wait = cfg.t_wtr;
-  end
+  // a tree of four compare levels, since a chain of ten misses the cycle
+  function automatic logic [7:0] larger(input logic [7:0] first, input logic [7:0] second);
+    return (first > second) ? first : second;
+  endfunction
+
+  assign startup_wait = larger(larger(larger(cfg.t_xs, cfg.t_ras), larger(cfg.t_rtp, cfg.t_wr)),
+                               larger(larger(larger(cfg.t_rfcpb, cfg.t_rrd), larger(cfg.t_faw, cfg.t_ccd_l)),
+                                      larger(larger(cfg.t_ccd_s, cfg.t_rtw), cfg.t_wtr)));
 
   // tRP after PREA and tXS after SRX, counted from the decision cycle. the pin pipeline delays every later command by the same three cycles.
   always_ff @(posedge clk) begin
