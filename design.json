@@ -79,9 +79,9 @@
       "+test=latency +seed=1",
       "+test=backpressure +seed=1",
       "+test=binding +seed=1",
-      "+test=collisions,close_hits,refresh_force,older_hit +seed=1",
+      "+test=collisions,close_hits,refresh_force,older_hit,lineless_hit +seed=1",
       "+test=ahb +seed=1",
-      "+test=resets,startup_reset,reset_wdata +seed=1",
+      "+test=resets,startup_reset,reset_wdata,reset_spacing +seed=1",
       "+test=loads +seed=1",
       "+test=rate +seed=1",
       "+test=random +seed=1",

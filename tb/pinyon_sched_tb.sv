@@ -1332,6 +1332,179 @@ module pinyon_sched_tb;
     end
   endtask
 
+  // reads that meet a write held without its line
+  localparam int LINE_HOLD_CYCLES = 4500;
+  localparam int HOT_READS = 2400;
+  localparam int MISS_POSITION = 20;
+
+  function automatic logic [31:0] lineless_tag(input int channel, input int part, input int index);
+    return {4'd13, 4'(channel), 8'(part), 16'(index)};
+  endfunction
+
+  function automatic int arrival_of(input int channel, input logic [31:0] tag);
+    if (channel == 0) begin
+      return u_checker0.arrival_at.exists(tag) ? u_checker0.arrival_at[tag] : NEVER;
+    end
+    return u_checker1.arrival_at.exists(tag) ? u_checker1.arrival_at[tag] : NEVER;
+  endfunction
+
+  function automatic int column_of(input int channel, input logic [31:0] tag);
+    if (channel == 0) begin
+      return u_checker0.column_at.exists(tag) ? u_checker0.column_at[tag] : NEVER;
+    end
+    return u_checker1.column_at.exists(tag) ? u_checker1.column_at[tag] : NEVER;
+  endfunction
+
+  function automatic bit open_on(input int channel, input int bank, input int row);
+    if (channel == 0) begin
+      return u_checker0.bank_open[bank] && u_checker0.open_row[bank] == 17'(row);
+    end
+    return u_checker1.bank_open[bank] && u_checker1.open_row[bank] == 17'(row);
+  endfunction
+
+  // both channels wait for a REFPB of the bank that leaves no refresh owed, so that its next refresh
+  // is as far off as it gets. after a bank was held open, the REFPBs that catch up do not count.
+  task automatic wait_refresh(input int bank);
+    int next;
+    next = (bank + 1) % BANKS;
+    for (int i = 0; i < 12000; i++) begin
+      @(posedge drive_clk);
+      if (u_checker0.next_refresh_bank == next && u_checker1.next_refresh_bank == next
+          && cycle - u_checker0.last_refpb[bank] < 8 && cycle - u_checker1.last_refpb[bank] < 8
+          && u_checker0.owed_at(cycle) <= 0 && u_checker1.owed_at(cycle) <= 0) begin
+        return;
+      end
+    end
+    fail($sformatf("stimulus: no REFPB of bank %0d with no refresh owed on both channels in 12000 cycles", bank));
+  endtask
+
+  // line of the next write on each channel, held from that write's transfer
+  int line_release;
+
+  task automatic hold_line();
+    int base[2];
+    base = '{u_checker0.writes_accepted, u_checker1.writes_accepted};
+    line_release = NEVER;
+    for (int i = 0; i < 8000 && (u_checker0.writes_accepted == base[0] || u_checker1.writes_accepted == base[1]); i++) begin
+      @(posedge drive_clk);
+    end
+    if (u_checker0.writes_accepted == base[0] || u_checker1.writes_accepted == base[1]) begin
+      fail("stimulus: the write whose line is held never transferred");
+    end
+    wait_cycles(LINE_HOLD_CYCLES);
+    line_release = cycle;
+    line_hold = '{0, 0};
+  endtask
+
+  task automatic expect_open_at(input int channel, input logic [31:0] tag, input int bank, input int row);
+    for (int i = 0; i < 8000 && arrival_of(channel, tag) == NEVER; i++) begin
+      @(posedge drive_clk);
+    end
+    if (arrival_of(channel, tag) == NEVER) begin
+      fail($sformatf("stimulus: tag %h never transferred on channel %0d", tag, channel));
+    end else if (!open_on(channel, bank, row)) begin
+      fail($sformatf("stimulus: bank %0d of channel %0d not open on row %h when tag %h arrived", bank, channel, row, tag));
+    end
+  endtask
+
+  task automatic expect_served(input int channel, input logic [31:0] tag, input string what);
+    int arrival;
+    int column;
+    arrival = arrival_of(channel, tag);
+    column = column_of(channel, tag);
+    if (arrival == NEVER || column == NEVER) begin
+      fail($sformatf("%0s on channel %0d, tag %h, %0s", what, channel, tag,
+                     arrival == NEVER ? "never transferred" : "never served"));
+      return;
+    end
+    $display("channel %0d: %0s served %0d cycles after its transfer, %0s the held line", channel, what,
+             column - arrival, column < line_release ? "before" : "after");
+    if (column - arrival > wait_limit) begin
+      fail($sformatf("wait: %0s on channel %0d served %0d cycles after its transfer, limit %0d, the held line came %0d cycles after it",
+                     what, channel, column - arrival, wait_limit, line_release - arrival));
+    end
+  endtask
+
+  // bank 7 is open on row 0xA0 when a write to that row arrives with its line held, and a read of
+  // the row and reads of three other rows of the bank follow. only the write and the read behind it
+  // may wait for the line.
+  task automatic lineless_rows_case(input int part);
+    case_begin($sformatf("reads of other rows behind a held write to the open row, %0s rate", phy_rate_lo ? "low" : "full"));
+    wait_refresh(7);
+    line_hold = '{1, 1};
+    for (int c = 0; c < 2; c++) begin
+      queue_request(c, 0, 7, 32'hA0, 0, lineless_tag(c, part, 0), 0, 1);
+      queue_request(c, 1, 7, 32'hA0, 1, lineless_tag(c, part, 1), 0, 1);
+      queue_request(c, 0, 7, 32'hA0, 9, lineless_tag(c, part, 2), 9, 0);
+      for (int i = 0; i < 3; i++) begin
+        queue_request(c, 0, 7, 32'hB0 + i, 2 + i, lineless_tag(c, part, 3 + i), 9, 0);
+      end
+    end
+    fork
+      run_traffic(12000);
+      hold_line();
+      expect_open_at(0, lineless_tag(0, part, 2), 7, 32'hA0);
+      expect_open_at(1, lineless_tag(1, part, 2), 7, 32'hA0);
+    join
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        expect_served(c, lineless_tag(c, part, 3 + i), $sformatf("read of bank 7 row %0h", 32'hB0 + i));
+      end
+    end
+    case_end();
+  endtask
+
+  // bank 7 is open on row 0xA0 and bank 3 on row 0x30 when a write to row 0xA0 arrives with its line
+  // held and a read of that row follows. reads of row 0x30 then come in every cycle for longer than
+  // the hold, with one read of row 0x31 among them, which closes bank 3 once the older hits are gone.
+  task automatic lineless_bank_case(input int part);
+    logic [31:0] miss;
+    logic [31:0] last;
+    case_begin("a read of another row of a busy bank behind a held write to the open row of bank 7");
+    wait_refresh(7);
+    line_hold = '{1, 1};
+    for (int c = 0; c < 2; c++) begin
+      queue_request(c, 0, 7, 32'hA0, 0, lineless_tag(c, part, 0), 0, 1);
+      queue_request(c, 0, 3, 32'h30, 0, lineless_tag(c, part, 1), 0, 0);
+      queue_request(c, 1, 7, 32'hA0, 1, lineless_tag(c, part, 2), 0, 1);
+      queue_request(c, 0, 7, 32'hA0, 9, lineless_tag(c, part, 3), 9, 0);
+      for (int i = 0; i < HOT_READS; i++) begin
+        queue_request(c, 0, 3, (i == MISS_POSITION) ? 32'h31 : 32'h30, (2 + i) % 512, lineless_tag(c, part, 4 + i),
+                      (i == 0) ? 9 : 0, 0);
+      end
+    end
+    fork
+      run_traffic(16000);
+      hold_line();
+      expect_open_at(0, lineless_tag(0, part, 3), 7, 32'hA0);
+      expect_open_at(1, lineless_tag(1, part, 3), 7, 32'hA0);
+      expect_open_at(0, lineless_tag(0, part, 4 + MISS_POSITION), 3, 32'h30);
+      expect_open_at(1, lineless_tag(1, part, 4 + MISS_POSITION), 3, 32'h30);
+    join
+    for (int c = 0; c < 2; c++) begin
+      miss = lineless_tag(c, part, 4 + MISS_POSITION);
+      last = lineless_tag(c, part, 3 + HOT_READS);
+      expect_served(c, miss, "read of bank 3 row 31");
+      if (column_of(c, last) < line_release) begin
+        fail($sformatf("stimulus: the reads of bank 3 row 30 on channel %0d ended %0d cycles before the held line came",
+                       c, line_release - column_of(c, last)));
+      end
+    end
+    case_end();
+  endtask
+
+  task automatic test_lineless_hit();
+    start("reset", 0);
+    source_enable = 1;
+    lineless_rows_case(0);
+    lineless_bank_case(1);
+
+    // at low rate the forced refresh of bank 7 closes it about 2,600 cycles after the reads arrive,
+    // inside the wait bound, so this case cannot tell a held close request from a free one
+    rate_sequence(1, reset_set[1], 0);
+    lineless_rows_case(2);
+  endtask
+
   task automatic reset_now();
     #0.001;
     core_rst_n = 0;
@@ -1418,6 +1591,115 @@ module pinyon_sched_tb;
       end
       case_end();
     end
+  endtask
+
+  // the commands that a spacing counts from reach the pins of channel 0, core_rst_n falls just after
+  // the edge that ends the cycle of the last of them, and a request to the closed bank 5 is sent as
+  // soon as the ports are ready. its first ACT or column command must keep the spacing from the
+  // first of those commands, since the DRAM saw them.
+  task automatic spacing_case(input string rule_name, input timing_set_t set, input int limit, input int first_bank,
+                              input int count, input bit write_before, input bit write_after, input bit column_rule);
+    int seen[$];
+    int after;
+    string what;
+    what = column_rule ? "column command" : "ACT";
+
+    // the checker judges commands before the load by the new set, so let every spacing run out first
+    wait_cycles(300);
+    load_full_set(set);
+    case_begin($sformatf("%0s %0d across a core reset", rule_name, limit));
+    for (int i = 0; i < count; i++) begin
+      queue_request(0, write_before, first_bank + 4 * i, 32'h500 + i, i, {4'd14, 4'd0, 24'(i)}, 0, i == 0);
+    end
+    for (int i = 0; i < 2000 && seen.size() < count; i++) begin
+      @(negedge sample_clk);
+      #0.001;
+      if (column_rule ? phy0_col_cmd != COL_NOP : phy0_row_cmd == ROW_ACT) begin
+        seen.push_back(cycle);
+      end
+    end
+    if (seen.size() < count) begin
+      fail($sformatf("stimulus: %0d of %0d %0ss on channel 0 before the core reset", seen.size(), count, what));
+      case_end();
+      return;
+    end
+
+    // reset just after the edge that ends the last of them
+    @(posedge ck_hi);
+    #0.01;
+    core_rst_n = 0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1;
+    queue_request(0, write_after, 5, 32'h5A5, 7, {4'd14, 4'd0, 24'hFFFFFF}, 0, 0);
+
+    // first command of the rule after it
+    after = NEVER;
+    for (int i = 0; i < 4000 && after == NEVER; i++) begin
+      @(negedge sample_clk);
+      #0.001;
+      if (column_rule ? phy0_col_cmd != COL_NOP : phy0_row_cmd == ROW_ACT) begin
+        after = cycle;
+      end
+    end
+    if (after == NEVER) begin
+      fail($sformatf("no %0s on channel 0 in 4000 cycles after the core reset", what));
+    end else begin
+      $display("case %0s: first %0s after the core reset in cycle %0d, %0d cycles after the one in cycle %0d", case_name,
+               what, after, after - seen[0], seen[0]);
+      if (after - seen[0] < limit) begin
+        fail($sformatf("%0s: first %0s after a core reset %0d cycles after the one before it, limit %0d", rule_name, what,
+                       after - seen[0], limit));
+      end
+    end
+    run_traffic(2000);
+    case_end();
+  endtask
+
+  // startup terms are short, so that only a startup wait that covers the spacing under test keeps
+  // the first commands after the reset legal. tCCD_S is raised alone, above tCCD_L, so that a wait
+  // that covers tCCD_L only is seen.
+  task automatic test_reset_spacing();
+    timing_set_t base;
+    timing_set_t set;
+    start("reset", 0);
+    source_enable = 1;
+    base = reset_set[0];
+    base.t_xs = 8'd10;
+    base.t_ras = 8'd10;
+    base.t_rtp = 8'd10;
+    base.t_wr = 8'd10;
+    base.t_rfcpb = 8'd10;
+    base.t_rp = 8'd10;
+    base.t_rcd = 8'd10;
+    base.wl = 5'd6;
+    base.dir_hold = 8'd24;
+    base.t_refi = 16'hFFFF;
+
+    set = base;
+    set.t_rrd = 8'd250;
+    spacing_case("tRRD", set, 250, 3, 1, 0, 0, 0);
+
+    set = base;
+    set.t_faw = 8'd255;
+    spacing_case("tFAW", set, 255, 0, 4, 0, 0, 0);
+
+    set = base;
+    set.t_ccd_s = 8'd250;
+    spacing_case("tCCD_S", set, 250, 3, 1, 0, 0, 1);
+
+    set = base;
+    set.t_ccd_l = 8'd250;
+    spacing_case("tCCD_L", set, 250, 4, 1, 0, 0, 1);
+
+    set = base;
+    set.t_wtr = 8'd250;
+    set.dir_hold = 8'd255;
+    spacing_case("tWTR", set, 250, 3, 1, 1, 0, 1);
+
+    set = base;
+    set.t_rtw = 8'd250;
+    set.dir_hold = 8'd255;
+    spacing_case("tRTW", set, 250, 3, 1, 0, 1, 1);
   endtask
 
   // cases of a run, each with its own error count and a few messages of its own
@@ -2111,6 +2393,8 @@ module pinyon_sched_tb;
         "older_hit": test_older_hit();
         "startup_reset": test_startup_reset();
         "reset_wdata": test_reset_wdata();
+        "lineless_hit": test_lineless_hit();
+        "reset_spacing": test_reset_spacing();
         default: fail($sformatf("unknown test %0s", test_name));
       endcase
     end
