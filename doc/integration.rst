@@ -6,15 +6,14 @@ instances of it, one for each pair of channels of the 384-bit GDDR7
 interface. Each instance takes requests and write lines from its
 memory-slice neighbor on the west edge, drives the PHY from the east edge,
 and has the AHB fabric port and the test pins on the north edge. Every
-figure below names the run that gave it. Run 09 is the routed database of
-the frozen RTL (b0496aa), which is not yet signed off (see README). Timing
-figures are estimates, because the SRAM views are typical only.
+figure below names the run that gave it. Timing figures are estimates,
+because the SRAM views are typical only.
 
 Outline
 -------
 
 The die was fixed at RTL freeze, and the core inside it is sized from
-synthesis (pinyon-sched plan, section RTL freeze). The core below is run 23's.
+synthesis (pinyon-sched plan, section RTL freeze). The core below is run 24's.
 Coordinates are in um from the south-west corner of the die.
 
 .. list-table::
@@ -210,9 +209,9 @@ parent must therefore clock the neighbor's and the PHY's registers on these
 interfaces with the clock that ck_core carries in the mode (ck_hi at full
 rate, ck_lo at low rate).
 
-In run 23, at SS on extracted wires, the latest ck_core register saw the
-edge 332.9 ps after the ck_hi pin (330.7 ps after ck_lo in low_rate), within
-the limit of 350 ps, and the skew was 71.8 ps, within the limit of 80 ps
+In run 24, at SS on extracted wires, the latest ck_core register saw the
+edge 345.6 ps after the ck_hi pin (342.5 ps after ck_lo in low_rate), within
+the limit of 350 ps, and the skew was 76.0 ps, within the limit of 80 ps
 (pinyon-sched plan, section Clock insertion budget).
 
 Modes
@@ -335,40 +334,40 @@ insertion directly.
      - source
    * - ck_core
      - full_rate
-     - 288.3
-     - 222.7
-     - 189.4
-     - run 23 sign-off, clock check
+     - 291.1
+     - 224.5
+     - 190.6
+     - run 24 sign-off, clock check
    * - ck_core
      - low_rate
-     - 287.6
-     - 222.5
-     - 189.4
-     - run 23 sign-off, clock check
+     - 289.0
+     - 223.3
+     - 189.7
+     - run 24 sign-off, clock check
    * - hclk
      - full_rate, low_rate
-     - 113.9
-     - 87.4
-     - 73.4
-     - run 23 sign-off, clock check
+     - 117.8
+     - 90.3
+     - 76.0
+     - run 24 sign-off, clock check
    * - scan_ck_core (ck_core tree)
      - scan_shift
-     - 323.9
-     - 242.9
-     - 199.6
-     - run 23 sign-off, clock check
+     - 341.6
+     - 257.3
+     - 213.6
+     - run 24 sign-off, clock check
    * - scan_hclk (hclk tree)
      - scan_shift
-     - 221.8
-     - 160.6
-     - 126.8
-     - run 23 sign-off, clock check
+     - 229.3
+     - 165.2
+     - 132.3
+     - run 24 sign-off, clock check
 
 The mean arrivals are counted from the clock pin (ck_hi or ck_lo for
-ck_core, scan_clk for the two scan trees). In run 23 the 1,421 ck_core
-port registers lay within 42.9 ps of the mean at SS (limit 53.3 ps at full
+ck_core, scan_clk for the two scan trees). In run 24 the 1,421 ck_core
+port registers lay within 51.7 ps of the mean at SS (limit 53.3 ps at full
 rate; the farthest is a late one, channel 1's request-queue register
-queue_write_data[10]) and the 370 hclk port registers within 5.9 ps (limit
+queue_write_data[4]) and the 370 hclk port registers within 6.0 ps (limit
 125 ps).
 
 Power and IR drop
@@ -388,17 +387,17 @@ power from that run and the block's M9 straps as the sources.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 23 sign-off)
+   * - figure (run 24 sign-off)
      - full rate
      - low rate
    * - total power, TT, bench activity
-     - 99.5 mW
+     - 99.3 mW
      - not measured
    * - SRAMs' share (their views' stated power)
      - 81.5 mW
      - not measured
    * - clock network
-     - 7.0 mW
+     - 6.8 mW
      - not measured
    * - leakage
      - 1.5 mW
@@ -560,12 +559,13 @@ corners are SS, TT and FF.
      - compare_full_rate_<corner>.rpt
 
 The kit has one set of extraction rules, so the SPEF files of the three
-corners hold the same extraction. The views of run 23 were built by
+corners hold the same extraction. The views of run 24 were built by
 `make handoff` from its final database, each Liberty file in a session with
 one corner loaded. Against the block's flat timing in full_rate without
-derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt of run 23),
-inputs lie within 3.4 ps, and the latest clock-to-output is 20.7 to 25.0 ps
-later in the views than flat at SS, 17.1 to 18.1 ps at TT and 12.6 to 14.0 ps
-at FF; run 22's comparison gave 4.8 ps and 22.4 to 25.6 ps at SS, release 1.2's (run 17) gave 4.3 ps and 21.6 to 25.9 ps at
-SS, release 1.1's is in runs/16_far_groups.rst, release 1.0's in
-runs/13_release.rst and run 12's in runs/12_views.rst.
+derates (build/pinyon_sched/views/compare_full_rate_<corner>.rpt of run 24),
+inputs lie within 3.5 ps, and the latest clock-to-output is 2.0 to 25.1 ps
+later in the views than flat at SS (2.0 ps on phy0_row_cmd, 23.7 to 25.1 ps
+on the other outputs), 3.9 to 18.3 ps at TT and 4.1 to 14.1 ps at FF; run
+23's comparison gave 3.4 ps and 20.7 to 25.0 ps at SS, release 1.2's (run
+17) 4.3 ps and 21.6 to 25.9 ps, release 1.1's is in runs/16_far_groups.rst,
+release 1.0's in runs/13_release.rst and run 12's in runs/12_views.rst.

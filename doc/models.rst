@@ -117,7 +117,7 @@ collide.
 Results
 -------
 
-The figures below are from one run of ``make model`` (run 24's model) with rumur v2025.02.02
+The figures below are from one run of ``make model`` at b7b4d47 with rumur v2025.02.02
 (the Debian package), options ``--threads 2 --pack-state off
 --deadlock-detection stuck``, and the generated C compiled with ``-O2
 -mcx16``. A failing run stops at its first counterexample, and its state
@@ -135,37 +135,37 @@ count changes from run to run because the two threads search in parallel.
      -
      - pass
      - 190,662
-     - 2 s
+     - 1 s
    * - messages_no_line_index
      - line index held by the entry
      - WR carries the line of another write
-     - 14,106
-     - below 1 s
+     - 4,004
+     - 1 s
    * - messages_no_ready_drop
      - ready low during the rate sequence
      - line transferred while ck_core is stopped
-     - 962
+     - 823
      - below 1 s
    * - selector
      -
      - pass
      - 2,568,731
-     - 197 s
+     - 164 s
    * - selector_no_forward
      - hit flag forwarded from the registered row decision
      - hit flag does not match open row
-     - 420,139
-     - 20 s
+     - 119,437
+     - 4 s
    * - selector_any_aged_close
      - no older hit in the channel for the aged close request
      - bounded wait exceeded
-     - 3,046,987
-     - 220 s
+     - 2,993,154
+     - 191 s
    * - selector_no_dir_hold
      - dir_hold
      - bounded wait exceeded
-     - 1,212,738
-     - 84 s
+     - 1,391,637
+     - 87 s
 
 The bound of 23 cycles was checked only as a limit that passes. Whether a
 lower limit also holds under the new pipeline was not run.

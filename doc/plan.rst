@@ -261,8 +261,8 @@ The die is 1.40 times as tall as it is wide. The core inside it is not
 frozen. The floorplan script sizes it from the current synthesis, the scan
 swap and the macros at 53% by an equal margin on every side, in steps of
 0.54 um (two rows and ten sites, so that rows and sites keep their place on
-the M1 to M3 tracks) and never under 1.08 um. The RTL of run 23 gives
-11,539 um2 in all, a margin of 2.16 um, a core of 124.362 x 175.230 um and a
+the M1 to M3 tracks) and never under 1.08 um. The RTL of run 24 gives
+11,558 um2 in all, a margin of 2.16 um, a core of 124.362 x 175.230 um and a
 start at 53.0%. A later RTL change needs a reason from a report, a review or
 a failing test, recorded in runs/.
 
@@ -477,11 +477,11 @@ unchanged, so long as no register becomes later than the latest, setup and
 hold keep their margins and no clock pin of the driven net goes over 57 ps of
 slew at SS. In run 17 that took 362 steps and brought the skew from 96.7 to
 76.0 ps, the earliest register now u_channel0.u_window.g_entry[19].wait_count[5]
-at 267.3 ps. On run 23's layout of the mended RTL the same step took 12 steps
-and brought the skew from 86.3 to 71.8 ps (the ECO stage's figures, with the
-board's driver), and scripts/check_clock.tcl reads 71.8 ps with the latest
-register at 332.9 ps (runs/23_core_margin.rst). The insertion then has
-17.1 ps of margin and the skew 8.2 ps. The step can stop short where the
+at 267.3 ps. On run 24's layout the same step took 347 steps and brought
+the skew from 93.7 to 76.0 ps (the ECO stage's figures, with the board's
+driver), and scripts/check_clock.tcl reads 76.0 ps with the latest register
+at 345.6 ps (runs/24_older_hit.rst). The insertion then has 4.4 ps of margin
+and the skew 4.0 ps. The step can stop short where the
 early registers' buffers and gate are already at the slowest flavour, as on
 run 22's layout (82.7 ps, runs/22_scheduler_mends.rst).
 

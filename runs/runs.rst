@@ -251,3 +251,23 @@ reached, and overflow is the global router's.
      - router 0 after its seventh pass (1 h 31 min on 12 threads); sign-off routing, DRC and LVS pass
      - 59,547 synthesized, 67,286 placed
      - 21,792
+   * - 24a older-hit mend, startup wait as a chain
+     - 9e0c21f, clean checkout and empty build folder
+     - tree stage, stopped in setup repair (runs/24_older_hit.rst)
+     - -726.57 at the start of the tree stage's repair, -560.53 when stopped (u_channel0.u_refresh_ctrl.settle_count[1])
+     - -49.7 at the start of repair
+     - not reached
+     - not reached
+     - not routed
+     - not recorded
+     - 21,792
+   * - 24 older-hit mend
+     - a45752e, clean checkout and empty build folder, make handoff; sign-off at 0f97c99 and b7b4d47
+     - make handoff: GDS and views; whole sign-off and own checks (runs/24_older_hit.rst)
+     - +26.86 at SS on extracted wires; met in every mode and corner (sign-off)
+     - 0
+     - +3.00 at FF, every mode met
+     - 0 (global route)
+     - router 0 after its tenth pass (1 h 12 min on 12 threads); sign-off routing, DRC and LVS pass
+     - 59,666 synthesized, 67,671 placed
+     - 21,792
