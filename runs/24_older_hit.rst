@@ -62,11 +62,12 @@ Layout
 ------
 
 Run 24 is `make handoff THREADS=12` in a clean checkout of a45752e with an
-empty build folder, started at 05:30 on a machine of its own. A first start
-of the same command, on another machine, ended with that machine in global
-route's hold repair; its stages up to there gave the same figures as those
-below. The sign-off and the project's own checks ran after the views, on the
-same build, at the commits named below.
+empty build folder, started at 05:30 with nothing else on the machine. A
+first start of the same command on an earlier machine ended when that
+machine was shut down in global route's hold repair; its stages up to there
+gave the same figures as those below. The project's own checks ran from
+08:43, once the ECO stage had written the final database, and the sign-off
+from 08:51, after the GDS, on the same build at the commits named below.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +78,8 @@ same build, at the commits named below.
      - run 23
    * - synthesis to scan stitching
      - 05:47
-     - 59,666 cells, 10,637 flip-flops, starting utilization 53.0% of a
-       core of 124.362 x 175.230 um
+     - 59,666 cells (the sign-off's count), 10,637 flip-flops, starting
+       utilization 53.0% of a core of 124.362 x 175.230 um
      - 59,547 cells, 53.0%
    * - tree
      - 06:38 (51 min)
