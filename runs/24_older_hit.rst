@@ -204,6 +204,9 @@ Own checks
      - PASS: mutant 90 proved by k-induction; XCHECK PASS
    * - make ci THREADS=2, clean worktree of 0f97c99, empty HOME
      - 7 passed, 0 failed, 27 min 33 s
+   * - .ci/run (make ci THREADS=8), clean worktree of 60560f1, empty HOME
+     - 7 passed, 0 failed, 17 min 41 s (the rate switch on the RTL 969 and
+       969 requests, utilization 53.0%)
    * - tests/tool/vt_swap_crash.tcl on run 24's detailed-route database
      - signal 11 in RepairSetup::setupMoveSequence after a worst slack of
        +165.13 ps, exit 139

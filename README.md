@@ -85,7 +85,7 @@ rest on the SRAMs' typical-only views and are estimates.
 | routing, DRC, LVS | no fault | router 0 after 10 passes in 1 h 12 min on 12 threads (peak 29.8 GB); sign-off routing, DRC and LVS pass | run 24 |
 | placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 59,666 synthesized, 67,671 placed | run 24 sign-off |
 | SLVT share | at most 25% of cells | 10.9% of 67,671 | run 24, check_vt.py |
-| starting utilization | 53% | 53.0% of a core of 124.362 x 175.230 um sized from synthesis in the frozen die | run 24, check_floorplan.py; CI at 0f97c99 |
+| starting utilization | 53% | 53.0% of a core of 124.362 x 175.230 um sized from synthesis in the frozen die | run 24, check_floorplan.py; CI at 60560f1 |
 | outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 24 sign-off (goals) |
 | ck_core skew | at most 80 ps | 76.0 ps at SS in full_rate and low_rate, extracted | run 24, check_clock.tcl |
 | ck_core insertion | at most 350 ps | 345.6 ps (full_rate) and 342.5 ps (low_rate) at SS, extracted | run 24, check_clock.tcl |
@@ -95,7 +95,7 @@ rest on the SRAMs' typical-only views and are estimates.
 | power | reported | 99.3 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure, 6.8 mW the clock network (estimate) | run 24 sign-off |
 | throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 24 sign-off (bench) |
 | row-hit read latency | at most 6 cycles | 5 | run 24 sign-off (bench) |
-| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 969 requests, with a core reset inside a sequence | CI at 0f97c99, tests/run_rate_switch.py; final netlist without delays: pass, 969 and 969, run 24 |
+| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 969 requests, with a core reset inside a sequence | CI at 60560f1, tests/run_rate_switch.py; final netlist without delays: pass, 969 and 969, run 24 |
 | rate switch, final netlist with SDF | as above | nothing lost, duplicated or reordered at SS and FF (0 checker errors); every full-rate low phase under 533 ps, 0.527 ns at the switch output and 0.508 ns at the far register at SS, 0.529 and 0.522 ns at FF (miss, duty-cycle distortion of the clock path, as on every netlist since release 1.3) | run 24 database, the commands of make rate-switch-delays |
 | scan shift | every chain shifts | 16 chains, no error | run 24, tests/scan_shift |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`, passing at a45752e) | run 24 sign-off |
@@ -123,8 +123,9 @@ The test command, which CI runs, is
 It runs the reference model's tests, `signoff run signoff/pinyon_sched.toml
 --only lock,design,bench,mutants,coverage`, the rate switch on the RTL, the
 flow through global placement with its constraint and floorplan checks, and
-`signoff run --early` on the placed database. `make ci THREADS=2` with an
-empty HOME on a clean worktree of 0f97c99: 7 passed, 0 failed (27 min 33 s).
+`signoff run --early` on the placed database. `.ci/run` (`make ci THREADS=8`)
+with an empty HOME on a clean worktree of 60560f1: 7 passed, 0 failed
+(17 min 41 s).
 Other targets:
 
 | target | what it does |
@@ -154,7 +155,7 @@ runs from a checkout of the commit named, with that run's build.
 | scripts/spef_pair.py, scripts/dcd_spread.py | a SPEF with each tree buffer split into an inverter pair; the spread of the rise-to-fall difference by driver at SS and FF | run 20 on run 18's database, 337b703 |
 | scripts/rc_correlation.tcl, scripts/rc_correlation.py | the flow's wire estimates against extraction, and the fit behind flow/wire_rc.tcl | run 10 on run 09's database, bb1fc0f |
 | scripts/path_excerpts.py | the worst setup and hold paths of a sign-off run as reST | run 09, 8f22221 |
-| tests/tool/vt_swap_crash.tcl | the smallest case of the tool: row on OpenROAD setup repair | any routed database (CASE_DB names it); last on run 24's at 0f97c99, see Open items |
+| tests/tool/vt_swap_crash.tcl | the smallest case of the tool: row on OpenROAD setup repair | any routed database (CASE_DB names it); last on run 24's detailed-route database at 0f97c99, see Open items |
 
 ## Tools
 
