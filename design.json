@@ -81,7 +81,7 @@
       "+test=binding +seed=1",
       "+test=collisions,close_hits,refresh_force,older_hit,lineless_hit +seed=1",
       "+test=ahb +seed=1",
-      "+test=resets,startup_reset,reset_wdata,reset_spacing +seed=1",
+      "+test=resets,startup_reset,reset_wdata,reset_spacing,short_timing +seed=1",
       "+test=loads +seed=1",
       "+test=rate +seed=1",
       "+test=random +seed=1",

@@ -73,6 +73,36 @@ package bench_pkg;
     return result;
   endfunction
 
+  // the set as the block acts on it (Interface, Registers): timing fields of 0 act as 1, tRP, tRCD,
+  // tRRD and tRFCpb below 2 act as 2, WL of 0 or 1 acts as 2 and a postponement limit of 0 as 1.
+  // The policy fields are taken as written.
+  function automatic logic [7:0] at_least_value(input logic [7:0] value, input logic [7:0] floor);
+    return (value < floor) ? floor : value;
+  endfunction
+
+  function automatic timing_set_t acting_set(input timing_set_t raw);
+    timing_set_t result;
+    result = raw;
+    result.t_rcd = at_least_value(raw.t_rcd, 8'd2);
+    result.t_rp = at_least_value(raw.t_rp, 8'd2);
+    result.t_ras = at_least_value(raw.t_ras, 8'd1);
+    result.t_rrd = at_least_value(raw.t_rrd, 8'd2);
+    result.t_faw = at_least_value(raw.t_faw, 8'd1);
+    result.t_ccd_l = at_least_value(raw.t_ccd_l, 8'd1);
+    result.t_ccd_s = at_least_value(raw.t_ccd_s, 8'd1);
+    result.t_rtw = at_least_value(raw.t_rtw, 8'd1);
+    result.t_wtr = at_least_value(raw.t_wtr, 8'd1);
+    result.t_rtp = at_least_value(raw.t_rtp, 8'd1);
+    result.t_wr = at_least_value(raw.t_wr, 8'd1);
+    result.t_rfcpb = at_least_value(raw.t_rfcpb, 8'd2);
+    result.t_xs = at_least_value(raw.t_xs, 8'd1);
+    result.t_ckesr = at_least_value(raw.t_ckesr, 8'd1);
+    result.wl = (raw.wl < 5'd2) ? 5'd2 : raw.wl;
+    result.t_refi = (raw.t_refi == 16'd0) ? 16'd1 : raw.t_refi;
+    result.postpone = (raw.postpone == 4'd0) ? 4'd1 : raw.postpone;
+    return result;
+  endfunction
+
   function automatic string row_name(input logic [2:0] command);
     case (command)
       ROW_NOP: return "NOP";

@@ -194,6 +194,30 @@ module channel_checker
     return (sre_rate_lo === 1'b0 && rate_lo === 1'b1) ? 4 : 0;
   endfunction
 
+  // cycles from the last ACT of a bank to the PRE of that bank after it (NEVER without one), and
+  // whether that PRE's first legal cycle was the ACT's cycle plus 6
+  function automatic int pre_after_act(input int bank, output bit floor_binds);
+    int act;
+    int spacing;
+    act = NEVER;
+    spacing = NEVER;
+    floor_binds = 0;
+    foreach (row_log[i]) begin
+      if (row_log[i].bank == 4'(bank) && row_log[i].command == ROW_ACT) begin
+        act = row_log[i].cycle;
+      end else if (row_log[i].bank == 4'(bank) && row_log[i].command == ROW_PRE && act != NEVER) begin
+        spacing = row_log[i].cycle - act;
+        floor_binds = row_log[i].earliest == act + 6;
+      end
+    end
+    return spacing;
+  endfunction
+
+  // ACT to PRE of a bank: the larger of tRAS and 6 cycles
+  function automatic int ras_limit();
+    return (rule.t_ras > 8'd6) ? int'(rule.t_ras) : 6;
+  endfunction
+
   task automatic at_least(input int then, input int limit, input string rule_name, input string what);
     if (then != NEVER && cycle - then < limit) begin
       fail($sformatf("%0s: %0s %0d cycles after, limit %0d", rule_name, what, cycle - then, limit));
@@ -534,8 +558,9 @@ module channel_checker
         line_store.delete(write_index);
         lines_released++;
         expect_entry.tag = col_tag;
-        expect_entry.due = cycle + int'(active_set.wl);
-        expect_entry.alternate_due = alternate_live ? cycle + int'(alternate_set.wl) : expect_entry.due;
+        expect_entry.due = cycle + int'(acting_set(active_set).wl);
+        expect_entry.alternate_due = alternate_live ? cycle + int'(acting_set(alternate_set).wl)
+                                                    : expect_entry.due;
         wdata_expected.push_back(expect_entry);
       end
     end
@@ -560,7 +585,7 @@ module channel_checker
       record.earliest = later(record.earliest, act_history[3], int'(rule.t_faw));
       record.earliest = later(record.earliest, last_srx, int'(rule.t_xs));
     end else if (row_cmd == ROW_PRE) begin
-      record.earliest = later(record.earliest, last_act[row_bank], (rule.t_ras > 8'd6) ? int'(rule.t_ras) : 6);
+      record.earliest = later(record.earliest, last_act[row_bank], ras_limit());
       record.earliest = later(record.earliest, last_read[row_bank], int'(rule.t_rtp));
       record.earliest = later(record.earliest, last_write[row_bank], int'(rule.t_wr));
     end
@@ -589,6 +614,13 @@ module channel_checker
       ROW_PRE, ROW_PREA: begin
         if (row_cmd == ROW_PREA) begin
           at_least(last_srx, rule.t_xs, "tXS", "PREA after SRX");
+          // after a core reset in self-refresh the startup PREA comes tXS + 1 cycles after the SRX
+          // (Interface, Resets), by the set that the load after the reset delivered
+          if (startup && srx_seen && !prea_seen && cycle - last_srx != int'(acting_set(active_set).t_xs) + 1
+              && !(alternate_live && cycle - last_srx == int'(acting_set(alternate_set).t_xs) + 1)) begin
+            fail($sformatf("reset: startup PREA %0d cycles after the SRX, tXS %0d, expected tXS + 1", cycle - last_srx,
+                           acting_set(active_set).t_xs));
+          end
         end
         if (row_cmd == ROW_PRE && !bank_open[row_bank]) begin
           fail($sformatf("bank state: PRE to closed bank %0d", row_bank));
@@ -598,7 +630,9 @@ module channel_checker
         end
         for (int b = 0; b < BANKS; b++) begin
           if (bank_open[b] && (row_cmd == ROW_PREA || b == row_bank)) begin
-            at_least(last_act[b], rule.t_ras, "tRAS", $sformatf("%0s of bank %0d after ACT", row_name(row_cmd), b));
+            // a PRE follows the bank's ACT by at least the larger of tRAS and 6 cycles (Interface, Scheduling)
+            at_least(last_act[b], (row_cmd == ROW_PRE) ? ras_limit() : int'(rule.t_ras), "tRAS",
+                     $sformatf("%0s of bank %0d after ACT", row_name(row_cmd), b));
             at_least(last_read[b], rule.t_rtp, "tRTP", $sformatf("%0s of bank %0d after a read", row_name(row_cmd), b));
             at_least(last_write[b], rule.t_wr, "tWR", $sformatf("%0s of bank %0d after WR", row_name(row_cmd), b));
           end
@@ -633,10 +667,11 @@ module channel_checker
         end
         // The sequence loads the new set before SRX, so SRX keeps the new set's tCKESR. After a
         // core reset the set is the one loaded for the rate that was kept.
-        at_least(last_sre, int'(startup ? active_set.t_ckesr : pending_set.t_ckesr) - ckesr_credit(), "tCKESR",
+        at_least(last_sre, int'(acting_set(startup ? active_set : pending_set).t_ckesr) - ckesr_credit(), "tCKESR",
                  "SRX after SRE");
         if (startup) begin
-          at_least(reset_end, int'(active_set.t_ckesr) - ckesr_credit(), "tCKESR", "SRX after the end of the core reset");
+          at_least(reset_end, int'(acting_set(active_set).t_ckesr) - ckesr_credit(), "tCKESR",
+                   "SRX after the end of the core reset");
         end
       end
       default: ;
@@ -1009,7 +1044,7 @@ module channel_checker
       if (!self_refresh) begin
         fail("self-refresh: SRX outside self-refresh");
       end
-      at_least(last_sre, int'(active_set.t_ckesr) - ckesr_credit(), "tCKESR", "SRX after SRE");
+      at_least(last_sre, int'(acting_set(active_set).t_ckesr) - ckesr_credit(), "tCKESR", "SRX after SRE");
     end
     if (col_cmd != COL_NOP) begin
       apply_column();
@@ -1019,7 +1054,7 @@ module channel_checker
 
   always @(posedge sample_clk) begin
     cycle++;
-    rule = alternate_live ? min_set(active_set, alternate_set) : active_set;
+    rule = acting_set(alternate_live ? min_set(active_set, alternate_set) : active_set);
 
     if (!core_rst_n) begin
       if (!in_reset) begin

@@ -732,8 +732,9 @@ module pinyon_sched_tb;
       last_srx = c ? u_checker1.last_srx : u_checker0.last_srx;
       if (sre == sequence_sre[c] || srx == sequence_srx[c]) begin
         fail($sformatf("%0s before channel %0d went through SRE and SRX", what, c));
-      end else if (cycle - last_srx < int'(pending_set.t_xs)) begin
-        fail($sformatf("%0s %0d cycles after SRX of channel %0d, tXS %0d", what, cycle - last_srx, c, pending_set.t_xs));
+      end else if (cycle - last_srx < int'(acting_set(pending_set).t_xs)) begin
+        fail($sformatf("%0s %0d cycles after SRX of channel %0d, tXS %0d", what, cycle - last_srx, c,
+                       acting_set(pending_set).t_xs));
       end
     end
     if (phy_rate_lo !== sequence_target_lo) begin
@@ -1702,6 +1703,89 @@ module pinyon_sched_tb;
     spacing_case("tRTW", set, 250, 3, 1, 0, 1, 1);
   endtask
 
+  // Short and zero timing values (Interface, Registers and Scheduling).
+  // A read of another row follows a read to a closed bank in the next cycle, with tRAS below 6 and
+  // tRCD and tRTP at 0, so that only the rule that a PRE follows the bank's ACT by at least the
+  // larger of tRAS and 6 cycles holds the PRE for the second read back; the checker judges that rule
+  // on every PRE.
+  // Then a core reset finds both channels in self-refresh with tXS 0 in the set of the rate in use.
+  // tXS 0 acts as 1, so the startup PREA comes 2 cycles after the SRX (Interface, Resets).
+  task automatic test_short_timing();
+    timing_set_t set;
+    logic [7:0] ras_values[2] = '{8'd0, 8'd5};
+    int sre[2];
+    bit reached;
+    start("reset", 0);
+    source_enable = 1;
+    foreach (ras_values[k]) begin
+      set = reset_set[0];
+      set.t_ras = ras_values[k];
+      set.t_rcd = 8'd0;
+      set.t_rtp = 8'd0;
+      set.t_rp = 8'd0;
+      set.t_refi = 16'hFFFF;
+      load_full_set(set);
+      case_begin($sformatf("a read of another row right behind a read to a closed bank, tRAS %0d", set.t_ras));
+      for (int c = 0; c < 2; c++) begin
+        queue_request(c, 0, 6, 32'h160 + k, 0, {4'd15, 4'(c), 8'hE0, 16'(2 * k)}, 0, 1);
+        queue_request(c, 0, 6, 32'h170 + k, 1, {4'd15, 4'(c), 8'hE0, 16'(2 * k + 1)}, 0, 0);
+      end
+      run_traffic(2000);
+      for (int c = 0; c < 2; c++) begin
+        int spacing;
+        bit floor_binds;
+        spacing = c ? u_checker1.pre_after_act(6, floor_binds) : u_checker0.pre_after_act(6, floor_binds);
+        $display("case %0s: channel %0d PRE of bank 6 %0d cycles after its ACT", case_name, c, spacing);
+        if (!floor_binds) begin
+          fail($sformatf("stimulus: on channel %0d the PRE of bank 6 was not held by the 6-cycle floor", c));
+        end
+      end
+      case_end();
+    end
+
+    // every timing field of both sets 0, except tCKESR, which keeps the DRAM in self-refresh long
+    // enough for the reset to land, and tREFI, which keeps refreshes out of the way
+    set = '0;
+    set.t_ckesr = 8'd200;
+    set.t_refi = 16'hFFFF;
+    set.postpone = reset_set[0].postpone;
+    set.wl = reset_set[0].wl;
+    set.miss_age = reset_set[0].miss_age;
+    set.dir_wait = reset_set[0].dir_wait;
+    set.dir_hold = reset_set[0].dir_hold;
+    set.write_high = reset_set[0].write_high;
+    set.write_low = reset_set[0].write_low;
+    program_set(0, set);
+    program_set(1, set);
+    wait_cycles(100);
+    case_begin("core reset in self-refresh with every timing field 0 but tCKESR");
+    sre[0] = u_checker0.sre_count;
+    sre[1] = u_checker1.sre_count;
+    arm_sequence(0, set);
+    ahb_write(ADDR_CTRL, 32'h100);
+    reached = 0;
+    for (int i = 0; i < 4000 && !reached; i++) begin
+      @(negedge sample_clk);
+      reached = u_checker0.sre_count != sre[0] && u_checker1.sre_count != sre[1];
+    end
+    if (!reached) begin
+      fail("stimulus: both channels never issued SRE after the go");
+    end
+    wait_cycles(10);
+    kept_state_reset(32'h0, CORE_RESET_NS);
+    if (reset_rate_lo !== 1'b0 || !reset_self_refresh[0] || !reset_self_refresh[1]) begin
+      fail("stimulus: the core reset did not find both DRAMs in self-refresh at full rate");
+    end
+    for (int c = 0; c < 2; c++) begin
+      if ((c ? u_checker1.srx_count : u_checker0.srx_count) == 0) begin
+        fail($sformatf("stimulus: no SRX on channel %0d after the core reset", c));
+      end
+      random_stream(c, 40, 4, 35, 30, 20);
+    end
+    run_traffic(4000);
+    case_end();
+  endtask
+
   // cases of a run, each with its own error count and a few messages of its own
   string case_name;
   int case_errors;
@@ -2395,6 +2479,7 @@ module pinyon_sched_tb;
         "reset_wdata": test_reset_wdata();
         "lineless_hit": test_lineless_hit();
         "reset_spacing": test_reset_spacing();
+        "short_timing": test_short_timing();
         default: fail($sformatf("unknown test %0s", test_name));
       endcase
     end
