@@ -48,6 +48,15 @@ current one (lineless_hit, reset_spacing; 0f97c99), the interface reference,
 the model notes and the Murphi selector model stated for them (a83ff2f),
 laid out and passing sign-off in every mode and corner (run 24).
 
+Bench only, no layout (ee6487a, runs/bench_short_timing.rst): the checker
+judges every timing rule by the value the block acts on (a field of 0 as 1,
+tRP, tRCD, tRRD and tRFCpb below 2 as 2), holds every PRE to the larger of
+tRAS and 6 cycles after its bank's ACT and the startup PREA after a core
+reset in self-refresh to tXS + 1 cycles after the SRX, and the test
+short_timing drives tRAS below 6 and a set of zeros. Two one-line faults in
+bank_state and config_sync that passed the bench before now fail it; the
+current RTL passes all 18 runs.
+
 Open: the rate switch with routed delays (short full-rate low phases from the
 clock path's duty-cycle distortion, after three different attempts in runs
 17, 19 and 20), so the design is not signed off; the tool: row on OpenROAD
@@ -85,7 +94,7 @@ rest on the SRAMs' typical-only views and are estimates.
 | routing, DRC, LVS | no fault | router 0 after 10 passes in 1 h 12 min on 12 threads (peak 29.8 GB); sign-off routing, DRC and LVS pass | run 24 |
 | placed cells | about 62,000 synthesized, 66,500 placed (plan corrected from the first estimate of 50,000) | 59,666 synthesized, 67,671 placed | run 24 sign-off |
 | SLVT share | at most 25% of cells | 10.9% of 67,671 | run 24, check_vt.py |
-| starting utilization | 53% | 53.0% of a core of 124.362 x 175.230 um sized from synthesis in the frozen die | run 24, check_floorplan.py; CI at 60560f1 |
+| starting utilization | 53% | 53.0% of a core of 124.362 x 175.230 um sized from synthesis in the frozen die | run 24, check_floorplan.py; CI at ee6487a |
 | outline | die 128.682 x 179.550 um, fixed at RTL freeze | 128.682 x 179.550 um (23,104.9 um2) | run 24 sign-off (goals) |
 | ck_core skew | at most 80 ps | 76.0 ps at SS in full_rate and low_rate, extracted | run 24, check_clock.tcl |
 | ck_core insertion | at most 350 ps | 345.6 ps (full_rate) and 342.5 ps (low_rate) at SS, extracted | run 24, check_clock.tcl |
@@ -95,7 +104,7 @@ rest on the SRAMs' typical-only views and are estimates.
 | power | reported | 99.3 mW at TT with the bench's activity, 81.5 mW of it the SRAMs' stated figure, 6.8 mW the clock network (estimate) | run 24 sign-off |
 | throughput | at least 64 bytes per cycle | 64.0 on the streaming window, 18.7 on mixed traffic | run 24 sign-off (bench) |
 | row-hit read latency | at most 6 cycles | 5 | run 24 sign-off (bench) |
-| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 969 requests, with a core reset inside a sequence | CI at 60560f1, tests/run_rate_switch.py; final netlist without delays: pass, 969 and 969, run 24 |
+| rate switch, RTL | no ck_core pulse under 533 ps, nothing lost or reordered | pass, 969 and 969 requests, with a core reset inside a sequence | CI at ee6487a, tests/run_rate_switch.py; final netlist without delays: pass, 969 and 969, run 24 |
 | rate switch, final netlist with SDF | as above | nothing lost, duplicated or reordered at SS and FF (0 checker errors); every full-rate low phase under 533 ps, 0.527 ns at the switch output and 0.508 ns at the far register at SS, 0.529 and 0.522 ns at FF (miss, duty-cycle distortion of the clock path, as on every netlist since release 1.3) | run 24 database, the commands of make rate-switch-delays |
 | scan shift | every chain shifts | 16 chains, no error | run 24, tests/scan_shift |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor (90) is proved equivalent (`make proofs`, passing at a45752e) | run 24 sign-off |
@@ -124,8 +133,9 @@ It runs the reference model's tests, `signoff run signoff/pinyon_sched.toml
 --only lock,design,bench,mutants,coverage`, the rate switch on the RTL, the
 flow through global placement with its constraint and floorplan checks, and
 `signoff run --early` on the placed database. `.ci/run` (`make ci THREADS=8`)
-with an empty HOME on a clean worktree of 60560f1: 7 passed, 0 failed
-(17 min 41 s).
+with an empty HOME on a clean worktree of ee6487a: 7 passed, 0 failed
+(29 min 50 s; mutants 30 of 30 and 19 of 20, coverage 98.9% of lines and
+98.0% of branches).
 Other targets:
 
 | target | what it does |
@@ -182,7 +192,7 @@ own targets that are missed or not yet measured on the routed design.
 | scan capture mask (DR-25) | the first stage of u_system_reset_sync captures a ck_hi register that is on no chain |
 | hresetn during a transfer from a master that breaks AHB-Lite | a master that drives NONSEQ while hresetn is low gets that transfer performed after the reset, with wait states; the specification requires IDLE during reset, as AHB-Lite does |
 | synthesis merges cfg1 into cfg0 | both channel copies of the timing set load the same value on the same enable, so one register serves both |
-| bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped is covered at full rate (ready only, after 400 cycles) and at low rate, and not in self-refresh; CI runs one seed; the PRE check credits a close request to any aged miss that could explain it, so a PRE over a waiting hit that a wrongly raised close request causes is caught only where no aged miss waits; requests held by a write without its line count their wait from the line's arrival; the older-hit test reaches window slot 24 only because the window takes the lowest free slot, which the bench cannot see; the message of the hclk-stopped check in the resets test prints as a number under Verilator 5.046 (the check itself fails correctly); one run may name several tests, since the sign-off allows 12 bench runs; commands that reach the pins in the first cycles of a core reset are recorded by the checker, but their own timing rules are not checked; lineless_hit at low rate passes on release 1.5's RTL too, and its case B missed the wait bound there by only 135 cycles (4,231 against 4,096); the tCCD_S case of reset_spacing sets tCCD_S above tCCD_L, which the interface allows and no DRAM has; the Murphi selector model cannot reach an older hit held behind a write without its line; the rate switch with delays starts every cell of the netlist at a random value, which would hide a register of the netlist without a reset (the four-state reset check runs on the RTL), and no search was made for other registers whose reset reaches them only through their own output, as u_rate_ctrl.slice_rate_lo's does |
+| bench weaknesses | tCKESR is counted approximately across a clock change; a core reset with hclk stopped is covered at full rate (ready only, after 400 cycles) and at low rate, and not in self-refresh; CI runs one seed; the PRE check credits a close request to any aged miss that could explain it, so a PRE over a waiting hit that a wrongly raised close request causes is caught only where no aged miss waits; requests held by a write without its line count their wait from the line's arrival; the older-hit test reaches window slot 24 only because the window takes the lowest free slot, which the bench cannot see; the message of the hclk-stopped check in the resets test prints as a number under Verilator 5.046 (the check itself fails correctly); one run may name several tests, since the sign-off allows 12 bench runs; commands that reach the pins in the first cycles of a core reset are recorded by the checker, but their own timing rules are not checked; lineless_hit at low rate passes on release 1.5's RTL too, and its case B missed the wait bound there by only 135 cycles (4,231 against 4,096); the tCCD_S case of reset_spacing sets tCCD_S above tCCD_L, which the interface allows and no DRAM has; the Murphi selector model cannot reach an older hit held behind a write without its line; the policy fields (miss_age, dir_wait, dir_hold, write_high, write_low) are judged as written, since the interface reference gives them no floor; after the SRX of a rate sequence tXS 0 lets a channel start scheduling one cycle sooner than tXS 1, and the startup wait with all eleven of its fields 0 is a cycle shorter than with all 1, which the interface's lower bounds allow, so no output shows a design that keeps a field of 0 at 0 there (runs/bench_short_timing.rst); the rate switch with delays starts every cell of the netlist at a random value, which would hide a register of the netlist without a reset (the four-state reset check runs on the RTL), and no search was made for other registers whose reset reaches them only through their own output, as u_rate_ctrl.slice_rate_lo's does |
 | hold margin at FF | +3.00 ps at FF in run 24, from u_channel0.u_line_ingress.line_tail[6] into the SRAM u_channel0.g_line_ram[3].u_line_ram.u_sram, whose views are typical only (run 23: +4.37 ps on a scan path): the ECO stage repairs only misses, to a target of 2 ps, and flat timing at a parent has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so the parent should time the block's boundary flat (doc/integration.rst). A 10 ps hold margin for the ECO stage's threshold-voltage swaps, tried on run 18's database, reached only +5.99 ps (runs/21_one_invocation.rst) |
 | ck_core port skew and insertion | met with little margin in run 24: port skew 51.7 ps at SS against 53.3 (run 23: 42.9), the farthest port register u_channel1.u_req_ingress.queue_write_data[4], a late one; insertion 345.6 ps against 350 (run 23: 332.9), after the ECO stage's 347 skew steps (runs/24_older_hit.rst) |
 | view models | the Liberty views carry no OCV and no earliest clock-to-output, so hold on block outputs must be timed flat (doc/integration.rst) |
